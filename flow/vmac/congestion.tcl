@@ -1,12 +1,26 @@
 # vmac congestion at the column cuts
 
+# On the placed database by default, which is routed globally here for five rounds. With
+# CONGESTION_ODB set to a globally routed database, its guides are read as they are, and each
+# of the global router's congestion reports (the final one and those of every fifth round)
+# is split by the nearest cut.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-source $::env(FASTROUTE_TCL)
+if { [info exists ::env(CONGESTION_ODB)] && $::env(CONGESTION_ODB) != "" } {
+  set routed_stage [file rootname $::env(CONGESTION_ODB)]
+  load_design $::env(CONGESTION_ODB) [regsub -- {-failed$} $routed_stage {}].sdc
+  set cuts_report $::env(REPORTS_DIR)/${routed_stage}_cuts.rpt
+  set overflow_reports [lsort -dictionary [glob -nocomplain $::env(REPORTS_DIR)/congestion-*.rpt]]
+  lappend overflow_reports $::env(REPORTS_DIR)/congestion.rpt
+} else {
+  load_design 3_place.odb 3_place.sdc
+  source $::env(FASTROUTE_TCL)
 
-# Route globally, keeping the result even where it overflows
-global_route -allow_congestion -congestion_iterations 5 -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/3_congestion.rpt
+  # Route globally, keeping the result even where it overflows
+  global_route -allow_congestion -congestion_iterations 5 -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/3_congestion.rpt
+  set cuts_report $::env(REPORTS_DIR)/3_cuts.rpt
+  set overflow_reports [list $::env(REPORTS_DIR)/3_congestion.rpt]
+}
 
 # Find the column cuts, midway between the upper row's neighbouring slices
 set block [ord::get_db_block]
@@ -24,7 +38,7 @@ foreach west [lrange $columns 0 2] east [lrange $columns 1 3] {
 }
 
 # Count at each cut the nets with pins on both sides, and the guides that cross it per layer
-set report [open $::env(REPORTS_DIR)/3_cuts.rpt w]
+set report [open $cuts_report w]
 foreach cut $cuts name {0|1 1|2 2|3} {
   set nets 0
   set layers [dict create]
@@ -57,6 +71,59 @@ foreach cut $cuts name {0|1 1|2 2|3} {
     }
   }
   set line "cut $name at [format %.1f [expr { double($cut) / $dbu }]] um: $nets nets cross, guides per layer $layers"
+  puts $line
+  puts $report $line
+}
+
+# Split each congestion report's overflow markers by the nearest cut, with their total
+# overflow and the span of their centres in x and y
+# A report that names no marker counts as zero only if it exists and says nothing else.
+foreach file $overflow_reports {
+  if { ![file exists $file] } {
+    error "congestion report $file is missing"
+  }
+  set counts [dict create]
+  set handle [open $file]
+  set overflow 0
+  while { [gets $handle line] >= 0 } {
+    if { [regexp {overflow:([0-9]+)} $line -> overflow] } {
+      continue
+    }
+    if { [regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x0 y0 x1 y1] } {
+      set x [expr { ($x0 + $x1) / 2 * $dbu }]
+      set y [expr { ($y0 + $y1) / 2 }]
+      set nearest ""
+      set distance 1e12
+      foreach cut $cuts name {0|1 1|2 2|3} {
+        if { abs($x - $cut) < $distance } {
+          set distance [expr { abs($x - $cut) }]
+          set nearest $name
+        }
+      }
+      dict lappend counts $nearest [list [expr { $x / $dbu }] $y $overflow]
+    }
+  }
+  close $handle
+  set line "[file tail $file]:"
+  foreach name {0|1 1|2 2|3} {
+    set markers [expr { [dict exists $counts $name] ? [dict get $counts $name] : {} }]
+    if { [llength $markers] == 0 } {
+      append line " cut $name 0 markers;"
+      continue
+    }
+    set total 0
+    set xs {}
+    set ys {}
+    foreach marker $markers {
+      lassign $marker x y overflow
+      incr total $overflow
+      lappend xs $x
+      lappend ys $y
+    }
+    append line [format " cut %s %d markers, overflow %d, x %.0f to %.0f um, y %.0f to %.0f um;" \
+      $name [llength $markers] $total [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
+      [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+  }
   puts $line
   puts $report $line
 }

@@ -5,7 +5,7 @@ VMAC_SLICE_VIEWS ?= $(SLICE_VIEWS)
 VMAC_RESULTS = build/flow/vmac/results/asap7/vmac/base
 vmac_make = $(call flow_make,vmac) VMAC_SLICE_VIEWS=$(VMAC_SLICE_VIEWS)
 
-.PHONY: vmac-synth vmac-floorplan vmac-place vmac-cts vmac-grt vmac-route vmac-eco vmac-final vmac-check vmac-timing vmac-congestion vmac-image vmac-bumps vmac-clean
+.PHONY: vmac-synth vmac-floorplan vmac-place vmac-cts vmac-grt vmac-route vmac-eco vmac-final vmac-check vmac-timing vmac-congestion vmac-cuts vmac-image vmac-bumps vmac-clean
 
 # Synthesise the spine around the slices, which needs no slice views yet
 vmac-synth:
@@ -54,12 +54,18 @@ vmac-timing: vmac-place
 vmac-congestion: vmac-place
 	$(vmac_make) run RUN_SCRIPT=flow/vmac/congestion.tcl RUN_LOG_NAME_STEM=3_congestion
 
+# Overflow of the top's global route by column cut, from the stage's database and reports
+VMAC_GRT_ODB ?= 5_1_grt.odb
+vmac-cuts:
+	$(vmac_make) run RUN_SCRIPT=flow/vmac/congestion.tcl RUN_LOG_NAME_STEM=5_cuts CONGESTION_ODB=$(VMAC_GRT_ODB)
+
 vmac-image: vmac-place
 	$(vmac_make) run RUN_SCRIPT=flow/vmac/image.tcl RUN_LOG_NAME_STEM=3_image
 
 # Feed points for the static drop analysis, on an assumed 50 um bump grid for each rail
 vmac-bumps: vmac-floorplan
 	$(vmac_make) run RUN_SCRIPT=flow/vmac/bumps.tcl RUN_LOG_NAME_STEM=bumps
+	cp build/flow/vmac/reports/asap7/vmac/base/bumps.toml signoff/vmac_bumps.toml
 
 vmac-clean:
 	rm -rf build/flow/vmac
