@@ -1,4 +1,4 @@
-include = "signoff/vmac.limits.toml"
+include = ["signoff/vmac.limits.toml", "signoff/vmac_bumps.toml"]
 design = "designs/vmac.json"
 patience = 4
 
@@ -61,6 +61,11 @@ reason = "held from the request until its acknowledge returns, and taken into cl
 scheme = "qualified"
 from = ["u_ahb.u_regs.ack_rdata"]
 reason = "held from the acknowledge until the next request, and taken into hclk only on the synchronized acknowledge"
+
+# Power from the FIR workload of the bench, in which every slice computes. The static drop is
+# fed at the bump points of signoff/vmac_bumps.toml, an assumed 50 um grid for each rail.
+[power]
+workload = "test=fir"
 
 [[mode]]
 name = "func"
