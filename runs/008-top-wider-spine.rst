@@ -6,7 +6,9 @@ The top was placed and taken through the clock tree again with the spine strip w
 Placement met setup at SS by +2.0 ps with TNS 0. The spine's logic packs toward the west pins and leaves the east quarter of the strip almost empty:
 
 .. image:: vmac_placed_86.png
-   :width: 600 At the column cuts (``make vmac-congestion``, five rounds of global routing on the placed top, before the tree):
+   :width: 600
+
+At the column cuts (``make vmac-congestion``, five rounds of global routing on the placed top, before the tree):
 
 .. code-block:: text
 
@@ -52,5 +54,14 @@ The database it wrote on failure holds the guides of all 62,987 nets. Detailed r
 .. code-block:: text
 
    [ERROR DRT-0352] Input route guides are congested.
+
+Split by column cut (``make vmac-cuts`` on the failed database with its reports), every overflow of every fifth round lies at the centre cut, between 192 and 261 um in x:
+
+.. code-block:: text
+
+   congestion-5.rpt: cut 0|1 0 markers; cut 1|2 201 markers, overflow 275, x 192 to 261 um, y 93 to 192 um; cut 2|3 0 markers;
+   congestion-15.rpt: cut 0|1 0 markers; cut 1|2 49 markers, overflow 49, x 207 to 228 um, y 109 to 184 um; cut 2|3 0 markers;
+   congestion-30.rpt: cut 0|1 0 markers; cut 1|2 3 markers, overflow 3, x 207 to 228 um, y 148 to 154 um; cut 2|3 0 markers;
+   congestion.rpt: cut 0|1 0 markers; cut 1|2 1 markers, overflow 1, x 207 to 207 um, y 153 to 153 um; cut 2|3 0 markers;
 
 The top therefore ends this run at global route. Each of the last rounds took about three minutes; a strip or an M2 reserve that leaves the centre a little more room should let the router finish without overflow.
