@@ -79,6 +79,20 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(BLOCK_DIR)/fastroute.tcl
 
+# Global routing
+# The platform's 30 rounds against congestion leave one overflow on M2 at the centre (run 008),
+# and more rounds did not remove it: rounds 31 to 33 took five minutes each. That overflow
+# goes to the detailed router, whose own count and the sign-off DRC judge the result. The
+# stage's repair after global routing is skipped, as in run 009, whose guides came from run
+# 008's stage on the same tree database (make vmac-grt-guides); the hold ECO on the routed
+# database and sign-off's timing judge what it would have repaired.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route_pre.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_report_pre.tcl
+
 # Scan
 # The slice chains pass through the slices. The spine gets eight chains on clk and one on hclk.
 export SCAN_MAX_FLOPS = 1800

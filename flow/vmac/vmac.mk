@@ -5,7 +5,7 @@ VMAC_SLICE_VIEWS ?= $(SLICE_VIEWS)
 VMAC_RESULTS = build/flow/vmac/results/asap7/vmac/base
 vmac_make = $(call flow_make,vmac) VMAC_SLICE_VIEWS=$(VMAC_SLICE_VIEWS)
 
-.PHONY: vmac-synth vmac-floorplan vmac-place vmac-cts vmac-grt vmac-route vmac-eco vmac-final vmac-check vmac-timing vmac-congestion vmac-cuts vmac-image vmac-bumps vmac-clean
+.PHONY: vmac-synth vmac-floorplan vmac-place vmac-cts vmac-grt vmac-grt-guides vmac-route vmac-eco vmac-final vmac-check vmac-timing vmac-congestion vmac-cuts vmac-image vmac-bumps vmac-clean
 
 # Synthesise the spine around the slices, which needs no slice views yet
 vmac-synth:
@@ -23,6 +23,11 @@ vmac-cts:
 
 vmac-grt:
 	$(vmac_make) do-5_1_grt
+
+# Guides of a global route that stopped on congestion (5_1_grt-failed.odb), handed to the
+# detailed router as the stage with -allow_congestion would have written them
+vmac-grt-guides:
+	$(vmac_make) run RUN_SCRIPT=flow/vmac/grt_guides.tcl RUN_LOG_NAME_STEM=5_1_grt_guides
 
 vmac-route:
 	$(vmac_make) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
