@@ -1,4 +1,4 @@
-# Hold repair on the routed block, by threshold-voltage swaps
+# Setup and hold repair on the routed block, by threshold-voltage swaps
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
@@ -24,12 +24,81 @@ proc report_slack { when } {
 }
 report_slack "Before the ECO"
 
+# Speed up the data cells of each long path by one threshold voltage, where ECO_SETUP_MARGIN
+# is set (the top sets it; the slice needs no setup pass)
+# As for hold below, a cell of the next faster flavour keeps footprint, pins and wires. SLVT
+# stays within a fifth of the standard cells (fill, taps and decap left out), under the
+# specification's quarter.
+set swapped {}
+if { [info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) != "" } {
+  set faster { _ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL }
+  set standard_cells 0
+  set slvt_cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if { [regexp {^(FILL|TAPCELL|DECAP)} $master] } {
+      continue
+    }
+    if { [regexp {_ASAP7_75t_(SL|L|R)$} $master -> flavour] } {
+      incr standard_cells
+      if { $flavour == "SL" } {
+        incr slvt_cells
+      }
+    }
+  }
+  set slvt_budget [expr { int(0.2 * $standard_cells) }]
+  for { set round 1 } { $round <= 6 } { incr round } {
+    set ends [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) -group_path_count 10000 -endpoint_path_count 1]
+    if { [llength $ends] == 0 } {
+      break
+    }
+    set count 0
+    foreach end $ends {
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if { [get_property $pin direction] != "output" } {
+          continue
+        }
+        set inst [$pin instance]
+        if { $inst == "NULL" } {
+          continue
+        }
+        set cell [get_property $inst ref_name]
+        if { [regexp {^(ICG|fake|BUFx12_|BUFx16f_)} $cell] || [dict exists $swapped [get_full_name $inst]] } {
+          continue
+        }
+        if { ![regexp {_ASAP7_75t_(R|L)$} $cell -> flavour] } {
+          continue
+        }
+        if { $flavour == "L" && $slvt_cells >= $slvt_budget } {
+          continue
+        }
+        set target [string map $faster $cell]
+        set library_cell [lindex [get_lib_cells */$target] 0]
+        if { $library_cell == "" } {
+          continue
+        }
+        replace_cell $inst $library_cell
+        dict set swapped [get_full_name $inst] $target
+        if { $flavour == "L" } {
+          incr slvt_cells
+        }
+        incr count
+      }
+    }
+    utl::info FLW 963 "Setup round $round: [llength $ends] endpoints under the margin, $count cells swapped to a faster flavour, $slvt_cells SLVT of $standard_cells cells."
+    if { $count == 0 } {
+      break
+    }
+  }
+  report_slack "After the setup swaps"
+}
+
 # Slow down the data cells of each short path by one threshold voltage
 # A cell of the next slower flavour has the same footprint and pins, so the routing stays as
 # it is; the hold buffers that repair would add need new wires, which the router could not
 # lay into this block without breaking the nets around them.
 set slower { _ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R }
-set swapped {}
 for { set round 1 } { $round <= 4 } { incr round } {
   set ends [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 10000 -endpoint_path_count 1]
   if { [llength $ends] == 0 } {
@@ -71,10 +140,12 @@ for { set round 1 } { $round <= 4 } { incr round } {
 }
 report_slack "After the ECO"
 
-# Stop if hold or setup still misses at any corner
+# Keep the swaps, and stop if hold or setup still misses at any corner
+# The database is written first, since each swap only narrows a miss, so that the final stage
+# and sign-off can report what is left.
+write_db $::env(RESULTS_DIR)/5_route.odb
 foreach corner $::env(CORNERS) {
   if { [worst_slack -min -corner $corner] < 0 || [worst_slack -max -corner $corner] < 0 } {
     utl::error FLW 962 "The ECO leaves a hold or setup miss at $corner."
   }
 }
-write_db $::env(RESULTS_DIR)/5_route.odb

@@ -58,8 +58,10 @@ export VMAC_CHANNEL = 5.0
 # spine about 44 tracks on M2, M4 and M6 after the routing margins. A 72.36 um strip kept the
 # cut near 70% full at placement, but once the clock tree and its 10,000 hold buffers were in,
 # global routing still overflowed 3,858 times around the centre after five rounds (run 007).
-# The strip is therefore 86.40 um high.
-export VMAC_SPINE_HEIGHT = 86.40
+# At 86.40 um it overflowed 275 times after five rounds and once after 30 (run 008), and the
+# detailed router had 31,695 violations after its first pass, 73 minutes (run 009). At 97.20
+# um global routing ends clean after 11 rounds (37 overflows after 5; run 010).
+export VMAC_SPINE_HEIGHT = 97.20
 VMAC_SLICE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(VMAC_SLICE_LEF) 2>/dev/null)
 VMAC_OUTLINE := $(shell awk -v w='$(word 1,$(VMAC_SLICE_SIZE))' -v h='$(word 2,$(VMAC_SLICE_SIZE))' \
   -v c=$(VMAC_CHANNEL) -v s=$(VMAC_SPINE_HEIGHT) 'BEGIN { \
@@ -80,12 +82,12 @@ export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(BLOCK_DIR)/fastroute.tcl
 
 # Global routing
-# The platform's 30 rounds against congestion leave one overflow on M2 at the centre (run 008),
-# and more rounds did not remove it: rounds 31 to 33 took five minutes each. That overflow
-# goes to the detailed router, whose own count and the sign-off DRC judge the result. The
-# stage's repair after global routing is skipped, as in run 009, whose guides came from run
-# 008's stage on the same tree database (make vmac-grt-guides); the hold ECO on the routed
-# database and sign-off's timing judge what it would have repaired.
+# With the 86.40 um spine, the platform's 30 rounds against congestion left one overflow on M2
+# at the centre (run 008), and more rounds did not remove it: rounds 31 to 34 took five
+# minutes each. Any overflow that is left goes to the detailed router, whose own count and
+# the sign-off DRC judge the result. The stage's repair after global routing is skipped, as in
+# runs 009 and 010: threshold-voltage swaps on the routed database (make vmac-eco) mend setup
+# and hold there without new wires.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 1

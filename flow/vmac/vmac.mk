@@ -32,11 +32,11 @@ vmac-grt-guides:
 vmac-route:
 	$(vmac_make) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Hold repair on the routed database, in place, before the final stage
+# Setup and hold repair by threshold-voltage swaps on the routed database, in place, before the final stage
 vmac-eco:
 	$(vmac_make) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(vmac_make) run RUN_SCRIPT=flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold \
-	  ECO_SDC=constraints/vmac_func.sdc ECO_HOLD_MARGIN=8
+	  ECO_SDC=constraints/vmac_func.sdc ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=5
 
 vmac-final:
 	$(vmac_make) do-finish
