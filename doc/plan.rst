@@ -322,7 +322,7 @@ Floorplan, clock and power
 
 The slice's outline is set from its first synthesis so that the routed slice lands at 56% utilization (cells, taps and macros over the core). The first synthesis gave 23,450 cells of 3,321 um2. Scan adds 0.073 um2 a flop (4,014 flops), and the tree, hold buffers and repair are taken to add 8%, which gives 3,903 um2. With 37 um2 of taps and 1,813 um2 of macros, 56% asks for a core of 10,273 um2. On the 2.16 um grid of rows and M4 tracks that is a core of 101.52 um square and a die of 103.68 um square. Its spine edge is south. The vector banks sit in the north corners and the accumulator banks on the west and east edges below them, each with its pin edge toward the slice centre. Signal pins lie on the south edge on M3 and M5 in the order that the spine's columns need them, and the clock pin at the middle of that edge.
 
-The top places the slices in two rows of four, the upper row R0 and the lower row MX, so that every slice's south edge faces the spine, with channels of at most 10 um. The spine strip runs the full width. Its height is derived from the wires that cross each column boundary, of which the busiest, between columns 0 and 1, carries about 3,100 (1,472 permute, 512 crossbar, 828 load and store for six slices, 160 control, 97 operation and 16 exponent bits). They route on M2 to M6 in the spine and on M6 over the slices. The spine's first synthesis gave about 35,400 cells, twice the planned 18,000, and placements with strips of 48, 64 and 72 um left 68,616, 10,462 and 1,844 global-route overflows, almost all on the horizontal layers at the centre cut. A 72.36 um strip met timing at placement with 1,890 overflows, but once the clock tree and its 10,000 hold buffers were in, global routing still overflowed 3,858 times within 55 um of the centre after five rounds. The strip is therefore 86.40 um high, and the router keeps 40% of M2 in reserve for pin access rather than half. With 5 um channels the die is 440.64 x 304.02 um (0.134 mm2): four slice widths and five channels across, rounded up to the 1.728 um grid, and two slice heights, the strip and two 5.13 um edges up. Core interfaces are on the west edge, AHB-Lite and scan on the north edge.
+The top places the slices in two rows of four, the upper row R0 and the lower row MX, so that every slice's south edge faces the spine, with channels of at most 10 um. The spine strip runs the full width. Its height is derived from the wires that cross each column boundary, of which the busiest, between columns 0 and 1, carries about 3,100 (1,472 permute, 512 crossbar, 828 load and store for six slices, 160 control, 97 operation and 16 exponent bits). They route on M2 to M6 in the spine and on M6 over the slices. The spine's first synthesis gave about 35,400 cells, twice the planned 18,000, and placements with strips of 48, 64 and 72 um left 68,616, 10,462 and 1,844 global-route overflows, almost all on the horizontal layers at the centre cut. A 72.36 um strip met timing at placement with 1,890 overflows, but once the clock tree and its 10,000 hold buffers were in, global routing still overflowed 3,858 times within 55 um of the centre after five rounds. An 86.40 um strip, with 40% of M2 kept in reserve for pin access rather than half, still left one overflow at the centre after 30 rounds of global routing, and the detailed router then had 31,695 violations after its first pass. The strip is therefore 97.20 um high, where global routing ends clean after 11 rounds. With 5 um channels the die is 440.64 x 314.82 um (0.139 mm2): four slice widths and five channels across, rounded up to the 1.728 um grid, and two slice heights, the strip and two 5.13 um edges up. Core interfaces are on the west edge, AHB-Lite and scan on the north edge.
 
 A scripted H-tree carries ``clk`` from the west pin along a trunk with two repeaters to a root buffer at the die centre, out through one repeater on each side to a node at each column centre, and from each node to the clock pins of the column's two slices and to one spine tap. Every path from the root to a tap has the same wire length and the same buffers. The tree builder is given only the spine taps, ``hclk`` and the nets behind the spine's clock gates, so it leaves the H-tree as placed. Before the tree is built, each spine clock gate is copied into every further column that holds some of its registers, so that no gated tree spans more than one column. After it, the spine's registers are balanced against the slices' in groups: the registers behind one gate, or those on one ungated leaf net. Each group is delayed by buffers at its root until its mean latency reaches the slices' register latency, which is the arrival at the slice clock pin plus the slice's own pin-to-register latency that the slice's views record for each corner. The targets are a tap arrival spread of at most 15 ps, insertion delay of at most 600 ps and skew of at most 100 ps. Port budgets count from the mean clock arrival at the registers, so the west-end port registers hang on the column-0 spine tap.
 
