@@ -79,6 +79,31 @@ foreach cut $cuts name {0|1 1|2 2|3} {
 # overflow and the span of their centres in x and y
 # A report that names no marker counts as zero only if it exists and says nothing else.
 foreach file $overflow_reports {
+  # The router writes no final report when nothing overflows. Its stage log must then say so.
+  if { ![file exists $file] && [file tail $file] == "congestion.rpt" } {
+    set log_file $::env(LOG_DIR)/5_1_grt.log
+    set total ""
+    if { [file exists $log_file] } {
+      set handle [open $log_file]
+      set final 0
+      while { [gets $handle line] >= 0 } {
+        if { [string match "*Final congestion report*" $line] } {
+          set final 1
+        }
+        if { $final && [regexp {^Total\s+[0-9]+\s+[0-9]+\s+[0-9.]+%\s+[0-9]+ /\s+[0-9]+ /\s+([0-9]+)} $line -> total] } {
+          break
+        }
+      }
+      close $handle
+    }
+    if { $total != "0" } {
+      error "congestion report $file is missing, and the stage log $log_file gives no final overflow of 0"
+    }
+    set line "congestion.rpt: none written; the stage's final report gives 0 overflows"
+    puts $line
+    puts $report $line
+    continue
+  }
   if { ![file exists $file] } {
     error "congestion report $file is missing"
   }
