@@ -114,3 +114,21 @@ Each row is a run that decided something. Timing is at SS for setup and at FF fo
      - 1 after 30 rounds
      -
      -
+   * - 009-top-route-86 (86.40 um)
+     - top
+     - detailed route, first pass (stopped in the second)
+     - 
+     - 
+     - 
+     - 1 (global route)
+     - 31,695 router violations after the first pass
+     -
+   * - 010-top-spine-97 (97.20 um)
+     - top
+     - global route; detailed route under way
+     - -76.5 ps (flow, global route)
+     - -1,435 ps
+     - -14.7 ps (flow, global route)
+     - 0 after 11 rounds
+     - 24,573 router violations after the first pass
+     -

@@ -6,11 +6,11 @@ Nellore-VMAC is the vector multiply-accumulate unit of a baseband DSP core, in t
 
 The routed slice (103.68 um square): vector banks in the north corners, accumulator banks below them with extra M5 straps over their columns, signal pins on the south edge toward the spine. The placed top with the 86.40 um spine (run 008) is in runs/vmac_placed_86.png.
 
-The design is **not signed off**. The hardened slice is: its full sign-off run (run 006) ends in SIGNOFF PASS. The top is taken through its clock tree, where it meets setup and hold in the flow's estimate (run 008), but it is not routed yet: with the 72.36 um spine its global route did not converge (run 007), and with the spine widened to 86.40 um the overflow falls from 275 after 5 rounds to 1 after 30 (run 008). The router refuses guides with even one overflow, so the top has no routing, GDS or sign-off yet.
+The design is **not signed off**. The hardened slice is: its full sign-off run (run 006) ends in SIGNOFF PASS. The top is not routed yet. With the 72.36 um spine its global route did not converge (run 007); at 86.40 um one overflow was left after 30 rounds (run 008), and the detailed router, given those guides, had 31,695 violations after its first pass of 73 minutes (run 009). With the spine at 97.20 um (die 440.64 x 314.82 um) global routing ends clean after 11 rounds, and the first pass of detailed routing leaves 24,573 violations (run 010), where the flow estimates setup at SS at -76.5 ps and hold at FF at -14.7 ps with global-route wires. The top therefore has no routed database, GDS or sign-off run yet.
 
 ## Targets and results
 
-Figures are from the runs in runs/, each record naming its commits. The slice's figures come from run 006 (flow of commit 296fc3f, RTL of commit 0629aa1, sign-off record runs/signoff.csv); the top's from runs 007 and 008 (flow of commits 5265567 and 7cf94de, RTL of commit 2af725c), where they are the flow's estimates before routing. Every timing figure rests on the typical-only SRAM views and is an estimate.
+Figures are from the runs in runs/, each record naming its commits. The slice's figures come from run 006 (flow of commit 296fc3f, RTL of commit 0629aa1, sign-off record runs/signoff.csv); the top's from runs 007 to 010 (flow of commits 5265567, 7cf94de, f3c4ad0 and 9bbf959, RTL of commit 2af725c), where they are the flow's estimates before routing. Every timing figure rests on the typical-only SRAM views and is an estimate.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -23,24 +23,24 @@ Figures are from the runs in runs/, each record naming its commits. The slice's 
 | Slice DRC, LVS | clean | 0 markers beyond stock, pass | run 006 |
 | Slice static drop | 1% | 0.81% | run 006 |
 | Slice clock latency, skew, clock-pin slew | 600 ps, 100 ps, 60 ps | 251 ps, 33.4 ps, 26.1 ps | run 006 |
-| Top setup at SS, hold at FF, after the tree | met | +3.1 ps, +4.5 ps (flow) | run 008 |
-| Top global-route overflow | none | 1 after 30 rounds, on M2 at the centre (fails); 3,858 after 5 with the 72.36 um spine | runs 008, 007 |
+| Top setup at SS, hold at FF, after the tree | met | -26.8 ps, +7.1 ps (flow); -76.5 ps, -14.7 ps with global-route wires | run 010 |
+| Top global-route overflow | none | 0 after 11 rounds with the 97.20 um spine; 1 after 30 with 86.40 um; 3,858 after 5 with 72.36 um | runs 010, 008, 007 |
 | Slice utilization | 56% | 57.8% routed | run 006 |
-| Die outline | from the slice outline, spine and channels | 440.64 x 304.02 um (0.134 mm2) with an 86.40 um spine | doc/plan.rst |
-| Channels | at most 10 um | 5.13 to 5.18 um | run 007 |
-| Scan chains | at most 2,000 flops | slice 1,338; spine clk 1,593, hclk 91; all 33 shift clean | runs 006, 008 |
+| Die outline | from the slice outline, spine and channels | 440.64 x 314.82 um (0.139 mm2) with a 97.20 um spine | doc/plan.rst |
+| Channels | at most 10 um | 5.13 to 5.18 um | run 010 |
+| Scan chains | at most 2,000 flops | slice 1,338; spine clk 1,593, hclk 91; all 33 shift clean | runs 006, 010 |
 | SLVT share | at most 25% of cells | 0.7% of the whole design's cells after the top's tree | run 007 |
 | Hold buffers | under 10% of cell area | 7.44% of the whole design after the top's tree | run 007 |
 | Clock tap spread | at most 15 ps | about 5 ps (flow, at the tree); not measured extracted | run 007 |
-| Insertion delay, skew, whole design | 600 ps, 100 ps | spine 498 to 554 ps, slices 515 ps (flow, at the tree) | run 008 |
+| Insertion delay, skew, whole design | 600 ps, 100 ps | spine 503 to 622 ps, slices 517 ps (flow, at the tree; over the limit) | run 010 |
 | Hold on slice-to-spine paths | closed | open (flat timing needs the routed top) | |
 | Top static drop | 2% | open | |
 
 ## Closed and open
 
-Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (doc/design_review.rst), the reference model, the full RTL with 33 scan chains, the testbench and its sign-off checks at both levels, the slice from RTL to GDS and hand-off views with a passing sign-off (run 006), the top's H-tree, gate copies and latency balance, the hold ECO stage, and the project's own reset, scan shift (both levels), lane-count and target checks. `make signoff` chains both levels from a clean checkout to GDS, the command at each level and the own scripts; its stages have been run one by one, not yet as one run. RTL freeze is not declared: the top has not been routed, so its runs may still call for RTL changes.
+Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (doc/design_review.rst), the reference model, the full RTL with 33 scan chains, the testbench and its sign-off checks at both levels, the slice from RTL to GDS and hand-off views with a passing sign-off (run 006), the top's H-tree, gate copies and latency balance, its global route (clean with the 97.20 um spine, run 010), the routed-database ECO stage with setup and hold swaps, and the project's own reset, scan shift (both levels), lane-count and target checks. `make signoff` chains both levels from a clean checkout to GDS, the command at each level and the own scripts; its stages have been run one by one, not yet as one run. RTL freeze is not declared: the top has not been routed, so its runs may still call for RTL changes.
 
-Open: the top's routing, whose global route ends one overflow short of clean with the 86.40 um spine (run 008), and after it the top's GDS, full sign-off in both modes, flat timing with the tap spread and flat hold on extracted parasitics, and its static drop; a simulation at LANES = 2; and the locked cell limits, which plan twice the requirements' figures. The H-tree's nets route within the top's clock layer range, M4 to M7, rather than on M6 and M7 alone, since the global router has no layer range of its own for a net. Each open target stands in signoff/pending with its figure.
+Open: the top's routing, whose detailed route with the 97.20 um spine had not converged when this was written (run 010), and after it the top's timing closure (setup at SS is estimated at -76.5 ps with global-route wires, and one clock group arrives over the 600 ps insertion-delay limit in the flow's estimate), GDS, full sign-off in both modes, flat timing with the tap spread and flat hold on extracted parasitics, and its static drop; a simulation at LANES = 2; and the locked cell limits, which plan twice the requirements' figures. The H-tree's nets route within the top's clock layer range, M4 to M7, rather than on M6 and M7 alone, since the global router has no layer range of its own for a net. Each open target stands in signoff/pending with its figure.
 
 ## Use
 
