@@ -46,7 +46,7 @@ The plan was reviewed twice before design work by readers who had only the requi
      - The spine was sized at the centre line. The busiest cut is between columns 0 and 1, with about 3,085 wires, against 2,312 tracks in a 36 um spine.
      - medium
      - Spine height derived from the wire count at every column cut, 48 um at the first cut, with M6 over the slices counted after the power vias.
-     - top global route: overflow per layer and nets per column cut at spine heights of 48, 64 and 72 um, run 003
+     - top global route: overflow per layer and nets per column cut at spine heights of 48, 64 and 72 um, run 003; overflow of every fifth round by column cut (``make vmac-cuts``) at 86.40 um, run 008, and at 97.20 um, run 010, all at the centre cut
    * - DR-8
      - The workload window includes the first 80 load beats and the final drain. With one FIR block the figure reads 92.9 to 93.5%.
      - medium
