@@ -68,3 +68,16 @@ On 14 threads, the router's first pass took 39 minutes and left 24,573 violation
    [INFO DRT-0267] cpu time = 07:54:29, elapsed time = 00:38:40, memory = 19058.98 (MB), peak = 23211.27 (MB)
    [INFO DRT-0195] Start 1st optimization iteration.
        Completing 10% with 24573 violations.
+
+The second pass was at 5,543 violations after 90% of its area and 61 minutes, and still running, when this record was written:
+
+.. code-block:: text
+
+       Completing 60% with 13264 violations.
+       elapsed time = 00:39:38, memory = 24745.44 (MB).
+       Completing 90% with 5543 violations.
+       elapsed time = 01:00:52, memory = 25433.62 (MB).
+
+The routed slice had 7,615 violations after its first pass and 1,141 after its second (run 006). The top's passes take 40 to 60 minutes each here, so the route needs a session of its own; where its violations lie was not read, since the router writes its report every fifth pass.
+
+Not yet run on this top: the routed-database ECO, the final stage and GDS, sign-off, flat timing, the drop analysis. The late spine clock group was not identified: a script that walks the groups on the tree database outside the flow's stage stopped with ORD-2018 (a pin that is not an instance pin).
