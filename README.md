@@ -38,7 +38,7 @@ Figures are from the runs in runs/, each record naming its commits. The slice's 
 
 ## Closed and open
 
-Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (doc/design_review.rst), the reference model, the full RTL with 33 scan chains, the testbench and its sign-off checks at both levels, the slice from RTL to GDS and hand-off views with a passing sign-off (run 006), the top's H-tree, gate copies and latency balance, its global route (clean with the 97.20 um spine, run 010), the routed-database ECO stage with setup and hold swaps, and the project's own reset, scan shift (both levels), lane-count and target checks. `make signoff` chains both levels from a clean checkout to GDS, the command at each level and the own scripts; its stages have been run one by one, not yet as one run. RTL freeze is not declared: the top has not been routed, so its runs may still call for RTL changes.
+Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (doc/design_review.rst), the reference model, the full RTL with 33 scan chains, the testbench and its sign-off checks at both levels, the slice from RTL to GDS and hand-off views with a passing sign-off (run 006), the top's H-tree, gate copies and latency balance, its global route (clean with the 97.20 um spine, run 010), the routed-database ECO stage (its hold swaps ran on the slice; its new setup pass ran only on a copy of the routed slice), and the project's own reset, scan shift (both levels), lane-count and target checks. `make signoff` chains both levels from a clean checkout to GDS, the command at each level and the own scripts; its stages have been run one by one, not yet as one run. RTL freeze is not declared: the top has not been routed, so its runs may still call for RTL changes.
 
 Open: the top's routing, whose detailed route with the 97.20 um spine had not converged when this was written (run 010: 24,573 violations after the first pass, 5,543 after 90% of the second), and after it the top's timing closure (setup at SS is estimated at -76.5 ps with global-route wires, and one clock group arrives over the 600 ps insertion-delay limit in the flow's estimate), GDS, full sign-off in both modes, flat timing with the tap spread and flat hold on extracted parasitics, and its static drop; a simulation at LANES = 2; and the locked cell limits, which plan twice the requirements' figures. The H-tree's nets route within the top's clock layer range, M4 to M7, rather than on M6 and M7 alone, since the global router has no layer range of its own for a net. Each open target stands in signoff/pending with its figure.
 
@@ -52,6 +52,7 @@ Required tools, all installed on the build machine: the `signoff` command (the p
 | `make ci` | what CI runs: `make test`, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through global placement with its checks, the scan shift simulation and `signoff run --early` at both levels |
 | `make signoff` | both levels from a clean checkout to GDS with the hold ECO, the slice's hand-off views, `signoff run --record` at each level, and the project's own checks |
 | `make slice-place`, `make vmac-place` | the flow of each level through detailed placement; later stages are `-cts`, `-grt`, `-route`, `-eco`, `-final`, and `slice-views` writes the slice's hand-off views |
+| `make vmac-cuts`, `make vmac-bumps`, `make vmac-grt-guides` | the top's global-route overflow by column cut; the bump feed points for sign-off's drop analysis (signoff/vmac_bumps.toml); a failed global route's guides handed to the detailed router |
 | `make scan-shift-slice`, `make scan-shift-top`, `make targets-slice`, `make targets-top`, `make flat-timing` | the project's own checks on the built databases |
 | `make model-test`, `make bench`, `make cases` | parts of `make test`; `make cases` regenerates tests/cases/ from the model |
 
