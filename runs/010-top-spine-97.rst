@@ -69,15 +69,17 @@ On 14 threads, the router's first pass took 39 minutes and left 24,573 violation
    [INFO DRT-0195] Start 1st optimization iteration.
        Completing 10% with 24573 violations.
 
-The second pass was at 5,543 violations after 90% of its area and 61 minutes, and still running, when this record was written:
+The later passes converged:
 
 .. code-block:: text
 
-       Completing 60% with 13264 violations.
-       elapsed time = 00:39:38, memory = 24745.44 (MB).
-       Completing 90% with 5543 violations.
-       elapsed time = 01:00:52, memory = 25433.62 (MB).
+   [INFO DRT-0199]   Number of violations = 24573.
+   [INFO DRT-0199]   Number of violations = 3642.
+   [INFO DRT-0199]   Number of violations = 2637.
+   [INFO DRT-0199]   Number of violations = 77.
+   [INFO DRT-0199]   Number of violations = 7.
+   [INFO DRT-0199]   Number of violations = 7.
 
-The routed slice had 7,615 violations after its first pass and 1,141 after its second (run 006). The top's passes take 40 to 60 minutes each here, so the route needs a session of its own; where its violations lie was not read, since the router writes its report every fifth pass.
+The six passes took 39, 65, 41, 21, 15 and 9 minutes (3 h 10 min in all). Six passes left 7 violations, and the seventh was still working on them when the run was stopped at the end of this session's time, so the stage wrote no routed database. The routed slice had 7,615 violations after its first pass and 1,141 after its second (run 006). Where the 7 lie was not read: the router writes its report only at the end here.
 
 Not yet run on this top: the routed-database ECO, the final stage and GDS, sign-off, flat timing, the drop analysis. The late spine clock group was not identified: a script that walks the groups on the tree database outside the flow's stage stopped with ORD-2018 (a pin that is not an instance pin).

@@ -125,10 +125,10 @@ Each row is a run that decided something. Timing is at SS for setup and at FF fo
      -
    * - 010-top-spine-97 (97.20 um)
      - top
-     - global route; detailed route, second pass (not converged)
+     - global route; detailed route, six passes (not finished)
      - -76.5 ps (flow, global route)
      - -1,435 ps
      - -14.7 ps (flow, global route)
      - 0 after 11 rounds
-     - 24,573 router violations after the first pass, 5,543 after 90% of the second
+     - 24,573 router violations after the first pass, 7 after the sixth
      -

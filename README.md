@@ -6,7 +6,7 @@ Nellore-VMAC is the vector multiply-accumulate unit of a baseband DSP core, in t
 
 The routed slice (103.68 um square): vector banks in the north corners, accumulator banks below them with extra M5 straps over their columns, signal pins on the south edge toward the spine. The placed top with the 86.40 um spine (run 008) is in runs/vmac_placed_86.png.
 
-The design is **not signed off**. The hardened slice is: its full sign-off run (run 006) ends in SIGNOFF PASS. The top is not routed yet. With the 72.36 um spine its global route did not converge (run 007); at 86.40 um one overflow was left after 30 rounds (run 008), and the detailed router, given those guides, had 31,695 violations after its first pass of 73 minutes (run 009). With the spine at 97.20 um (die 440.64 x 314.82 um) global routing ends clean after 11 rounds, and detailed routing leaves 24,573 violations after its first pass and was at 5,543 after 90% of its second when this was written (run 010), where the flow estimates setup at SS at -76.5 ps and hold at FF at -14.7 ps with global-route wires. The top therefore has no routed database, GDS or sign-off run yet.
+The design is **not signed off**. The hardened slice is: its full sign-off run (run 006) ends in SIGNOFF PASS. The top is not routed yet. With the 72.36 um spine its global route did not converge (run 007); at 86.40 um one overflow was left after 30 rounds (run 008), and the detailed router, given those guides, had 31,695 violations after its first pass of 73 minutes (run 009). With the spine at 97.20 um (die 440.64 x 314.82 um) global routing ends clean after 11 rounds, and detailed routing came down from 24,573 violations after its first pass to 7 after its sixth, and was still working on those when the run was stopped at the end of the session's time, so no routed database was written (run 010). With global-route wires the flow estimates setup at SS at -76.5 ps and hold at FF at -14.7 ps. The top therefore has no routed database, GDS or sign-off run yet.
 
 ## Targets and results
 
@@ -40,7 +40,7 @@ Figures are from the runs in runs/, each record naming its commits. The slice's 
 
 Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (doc/design_review.rst), the reference model, the full RTL with 33 scan chains, the testbench and its sign-off checks at both levels, the slice from RTL to GDS and hand-off views with a passing sign-off (run 006), the top's H-tree, gate copies and latency balance, its global route (clean with the 97.20 um spine, run 010), the routed-database ECO stage (its hold swaps ran on the slice; its new setup pass ran only on a copy of the routed slice), and the project's own reset, scan shift (both levels), lane-count and target checks. `make signoff` chains both levels from a clean checkout to GDS, the command at each level and the own scripts; its stages have been run one by one, not yet as one run. RTL freeze is not declared: the top has not been routed, so its runs may still call for RTL changes.
 
-Open: the top's routing, whose detailed route with the 97.20 um spine had not converged when this was written (run 010: 24,573 violations after the first pass, 5,543 after 90% of the second), and after it the top's timing closure (setup at SS is estimated at -76.5 ps with global-route wires, and one clock group arrives over the 600 ps insertion-delay limit in the flow's estimate), GDS, full sign-off in both modes, flat timing with the tap spread and flat hold on extracted parasitics, and its static drop; a simulation at LANES = 2; and the locked cell limits, which plan twice the requirements' figures. The H-tree's nets route within the top's clock layer range, M4 to M7, rather than on M6 and M7 alone, since the global router has no layer range of its own for a net. Each open target stands in signoff/pending with its figure.
+Open: the top's routing, whose detailed route with the 97.20 um spine had not converged when this was written (run 010: 24,573 violations after the first pass, 7 after the sixth, no database written), and after it the top's timing closure (setup at SS is estimated at -76.5 ps with global-route wires, and one clock group arrives over the 600 ps insertion-delay limit in the flow's estimate), GDS, full sign-off in both modes, flat timing with the tap spread and flat hold on extracted parasitics, and its static drop; a simulation at LANES = 2; and the locked cell limits, which plan twice the requirements' figures. The H-tree's nets route within the top's clock layer range, M4 to M7, rather than on M6 and M7 alone, since the global router has no layer range of its own for a net. Each open target stands in signoff/pending with its figure.
 
 ## Use
 
