@@ -24,6 +24,39 @@ proc report_slack { when } {
 }
 report_slack "Before the ECO"
 
+# The instances that drive the points of the given paths, in path order, leaving out the
+# cells whose name matches skip
+proc path_drivers { ends skip } {
+  set drivers {}
+  foreach end $ends {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin direction] != "output" } {
+        continue
+      }
+      set inst [$pin instance]
+      if { $inst != "NULL" && ![regexp $skip [get_property $inst ref_name]] } {
+        lappend drivers $inst
+      }
+    }
+  }
+  return $drivers
+}
+
+# Swap an instance to the flavour that the map gives, and remember it so that no pass swaps it
+# again; 1 if it was swapped
+proc swap_flavour { inst flavour_map } {
+  global swapped
+  set target [string map $flavour_map [get_property $inst ref_name]]
+  set library_cell [lindex [get_lib_cells */$target] 0]
+  if { $library_cell == "" } {
+    return 0
+  }
+  replace_cell $inst $library_cell
+  dict set swapped [get_full_name $inst] $target
+  return 1
+}
+
 # Speed up the data cells of each long path by one threshold voltage, where ECO_SETUP_MARGIN
 # is set (the top sets it; the slice needs no setup pass)
 # As for hold below, a cell of the next faster flavour keeps footprint, pins and wires. SLVT
@@ -52,40 +85,20 @@ if { [info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) != "" } {
     if { [llength $ends] == 0 } {
       break
     }
-    set count 0
-    foreach end $ends {
-      foreach point [get_property $end points] {
-        set pin [get_property $point pin]
-        if { [get_property $pin direction] != "output" } {
-          continue
-        }
-        set inst [$pin instance]
-        if { $inst == "NULL" } {
-          continue
-        }
-        set cell [get_property $inst ref_name]
-        if { [regexp {^(ICG|fake|BUFx12_|BUFx16f_)} $cell] || [dict exists $swapped [get_full_name $inst]] } {
-          continue
-        }
-        if { ![regexp {_ASAP7_75t_(R|L)$} $cell -> flavour] } {
-          continue
-        }
-        if { $flavour == "L" && $slvt_cells >= $slvt_budget } {
-          continue
-        }
-        set target [string map $faster $cell]
-        set library_cell [lindex [get_lib_cells */$target] 0]
-        if { $library_cell == "" } {
-          continue
-        }
-        replace_cell $inst $library_cell
-        dict set swapped [get_full_name $inst] $target
-        if { $flavour == "L" } {
-          incr slvt_cells
-        }
-        incr count
+    set before [dict size $swapped]
+    foreach inst [path_drivers $ends {^(ICG|fake|BUFx12_|BUFx16f_)}] {
+      set cell [get_property $inst ref_name]
+      if { [dict exists $swapped [get_full_name $inst]] || ![regexp {_ASAP7_75t_(R|L)$} $cell -> flavour] } {
+        continue
+      }
+      if { $flavour == "L" && $slvt_cells >= $slvt_budget } {
+        continue
+      }
+      if { [swap_flavour $inst $faster] && $flavour == "L" } {
+        incr slvt_cells
       }
     }
+    set count [expr { [dict size $swapped] - $before }]
     utl::info FLW 963 "Setup round $round: [llength $ends] endpoints under the margin, $count cells swapped to a faster flavour, $slvt_cells SLVT of $standard_cells cells."
     if { $count == 0 } {
       break
@@ -104,35 +117,15 @@ for { set round 1 } { $round <= 4 } { incr round } {
   if { [llength $ends] == 0 } {
     break
   }
-  set count 0
-  foreach end $ends {
-    foreach point [get_property $end points] {
-      set pin [get_property $point pin]
-      if { [get_property $pin direction] != "output" } {
-        continue
-      }
-      set inst [$pin instance]
-      if { $inst == "NULL" } {
-        continue
-      }
-      set cell [get_property $inst ref_name]
-      if { [regexp {^(SDF|DFF|ICG|fake|BUFx12_|BUFx16f_)} $cell] || [dict exists $swapped [get_full_name $inst]] } {
-        continue
-      }
-      set faster [regexp -inline {_ASAP7_75t_(SL|L)$} $cell]
-      if { $faster == "" } {
-        continue
-      }
-      set target [string map $slower $cell]
-      set library_cell [lindex [get_lib_cells */$target] 0]
-      if { $library_cell == "" } {
-        continue
-      }
-      replace_cell $inst $library_cell
-      dict set swapped [get_full_name $inst] $target
-      incr count
+  set before [dict size $swapped]
+  foreach inst [path_drivers $ends {^(SDF|DFF|ICG|fake|BUFx12_|BUFx16f_)}] {
+    set cell [get_property $inst ref_name]
+    if { [dict exists $swapped [get_full_name $inst]] || ![regexp {_ASAP7_75t_(SL|L)$} $cell] } {
+      continue
     }
+    swap_flavour $inst $slower
   }
+  set count [expr { [dict size $swapped] - $before }]
   utl::info FLW 961 "Round $round: [llength $ends] endpoints under the margin, $count cells swapped to a slower flavour."
   if { $count == 0 } {
     break
