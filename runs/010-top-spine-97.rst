@@ -6,6 +6,11 @@ The top was placed, taken through the clock tree and routed globally again with 
 Placement and tree
 ------------------
 
+The placed top (``make vmac-image``; the spine's logic packs toward the west pins and the centre, and the east quarter of the strip stays almost empty, as with 86.40 um):
+
+.. image:: vmac_placed_97.png
+   :width: 600
+
 Detailed placement reached setup at SS of -0.9 ps (TNS -0.9 ps), against +2.0 ps with the 86.40 um strip (run 008). The tree step:
 
 .. code-block:: text

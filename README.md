@@ -4,7 +4,7 @@ Nellore-VMAC is the vector multiply-accumulate unit of a baseband DSP core, in t
 
 ![Routed slice](runs/slice_routed.png)
 
-The routed slice (103.68 um square): vector banks in the north corners, accumulator banks below them with extra M5 straps over their columns, signal pins on the south edge toward the spine. The placed top with the 86.40 um spine (run 008) is in runs/vmac_placed_86.png.
+The routed slice (103.68 um square): vector banks in the north corners, accumulator banks below them with extra M5 straps over their columns, signal pins on the south edge toward the spine. The placed top with the 97.20 um spine (run 010) is in runs/vmac_placed_97.png, and with the 86.40 um spine (run 008) in runs/vmac_placed_86.png.
 
 The design is **not signed off**. The hardened slice is: its full sign-off run (run 006) ends in SIGNOFF PASS. The top is not routed yet. With the 72.36 um spine its global route did not converge (run 007); at 86.40 um one overflow was left after 30 rounds (run 008), and the detailed router, given those guides, had 31,695 violations after its first pass of 73 minutes (run 009). With the spine at 97.20 um (die 440.64 x 314.82 um) global routing ends clean after 11 rounds, and detailed routing came down from 24,573 violations after its first pass to 7 after its sixth, and was still working on those when the run was stopped at the end of the session's time, so no routed database was written (run 010). With global-route wires the flow estimates setup at SS at -76.5 ps and hold at FF at -14.7 ps. The top therefore has no routed database, GDS or sign-off run yet.
 
