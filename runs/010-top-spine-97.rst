@@ -85,6 +85,27 @@ The later passes converged:
    [INFO DRT-0199]   Number of violations = 7.
    [INFO DRT-0199]   Number of violations = 7.
 
-The six passes took 39, 65, 41, 21, 15 and 9 minutes (3 h 10 min in all). Six passes left 7 violations, and the seventh was still working on them when the run was stopped at the end of this session's time, so the stage wrote no routed database. The routed slice had 7,615 violations after its first pass and 1,141 after its second (run 006). Where the 7 lie was not read: the router writes its report only at the end here.
+The six passes took 39, 65, 41, 21, 15 and 9 minutes. The seventh pass (21 minutes) ended with 0 violations, and the stage wrote its database 3 h 30 min after it started (elapsed 03:30:23, CPU 36:19:27, peak 26.7 GB on 14 threads). An earlier record of this run said that the stage had not finished: the database and the end of the stage's log were read only at the start of the next session. Figures of the routed database: 1,195,871 um of wire, 767,830 vias (all single-cut), 0 antenna violations in the router's own check. The stage's log and metrics file were lost when the stage was started again by mistake and stopped at once; the figures above were read from them before that. The routed slice had 7,615 violations after its first pass and 1,141 after its second (run 006).
 
-Not yet run on this top: the routed-database ECO, the final stage and GDS, sign-off, flat timing, the drop analysis. The late spine clock group was not identified: a script that walks the groups on the tree database outside the flow's stage stopped with ORD-2018 (a pin that is not an instance pin).
+Not yet run on this top in this record: the routed-database ECO, the final stage and GDS, sign-off, flat timing, the drop analysis. The late spine clock group was not identified: a script that walks the groups on the tree database outside the flow's stage stopped with ORD-2018 (a pin that is not an instance pin).
+
+Routed-database ECO
+-------------------
+
+``make vmac-eco`` (margins 5 ps for setup and 8 ps for hold) read the routed and filled database with the routed wires' parasitics (extracted in a session of its own: 63,101 nets, 1,105,850 coupling capacitors) and the slice views of run 006, in the func mode:
+
+.. code-block:: text
+
+   Before the ECO, slow: hold -13.4 ps, setup -47.8 ps
+   Before the ECO, fast: hold -14.6 ps, setup 154.4 ps
+   [INFO FLW-0963] Setup round 1: 29 endpoints under the margin, 100 cells swapped to a faster flavour, 850 SLVT of 60977 cells.
+   [INFO FLW-0963] Setup round 2: 3 endpoints under the margin, 12 cells swapped to a faster flavour, 859 SLVT of 60977 cells.
+   [INFO FLW-0963] Setup round 3: 2 endpoints under the margin, 0 cells swapped to a faster flavour, 859 SLVT of 60977 cells.
+   [INFO FLW-0961] Round 1: 942 endpoints under the margin, 78 cells swapped to a slower flavour.
+   [INFO FLW-0961] Round 2: 920 endpoints under the margin, 0 cells swapped to a slower flavour.
+   After the ECO, slow: hold 2.9 ps, setup -26.2 ps
+   After the ECO, fast: hold -8.8 ps, setup 154.4 ps
+   [ERROR FLW-0962] The ECO leaves a hold or setup miss at slow.
+
+The swaps leave the routing as it was. The stage stops on the misses that remain (setup -26.2 ps at SS on 2 endpoints whose cells have no faster flavour left in reach, hold -8.8 ps at FF) after writing its database, so the final stage ran on the swapped database. Vt swaps alone do not close the top: the remaining setup paths and the hold endpoints need buffers or resizing, that is, a placement and routing ECO, which has not been written for the top.
+
