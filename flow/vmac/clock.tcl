@@ -22,17 +22,38 @@ set spine_high [[[dict get $upper 0] getBBox] yMin]
 set centre_y [expr { ($spine_low + $spine_high) / 2 }]
 set centre_x [expr { ([$die xMin] + [$die xMax]) / 2 }]
 
-# Place a clock buffer with its centre near x y, on the site and row grid, and drive a new net
+# Place a clock buffer with its centre near x y, on the site grid of the nearest row that
+# spans it and in that row's orientation, and drive a new net
+# Placed on the row grid alone (run 010), the slice taps sat outside the rows, 0.54 um beyond
+# the first and last rows, and the spine taps lay in R0 on MX rows: 12 buffers had no rail under
+# their supply pins, which the flow's final drop analysis reported (PSM-0039, PSM-0069).
 proc clock_buffer { name x y input } {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
   set site [[lindex [$block getRows] 0] getSite]
   set site_width [$site getWidth]
-  set row_height [$site getHeight]
-  set x [expr { (($x - [$buffer_master getWidth] / 2) / $site_width) * $site_width }]
-  set y [expr { ($y / $row_height) * $row_height }]
+  set width [$buffer_master getWidth]
+  set best_row ""
+  set best_distance 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_x [expr { [$box xMin] + (($x - $width / 2 - [$box xMin]) / $site_width) * $site_width }]
+    if { $row_x < [$box xMin] || $row_x + $width > [$box xMax] } {
+      continue
+    }
+    set distance [expr { abs([$box yMin] - $y) }]
+    if { $best_row == "" || $distance < $best_distance } {
+      set best_row $row
+      set best_distance $distance
+      set best_x $row_x
+    }
+  }
+  if { $best_row == "" } {
+    utl::error FLW 737 "No row holds clock buffer $name at x [expr { double($x) / [$block getDbUnitsPerMicron] }] um."
+  }
   set inst [odb::dbInst_create $block $buffer_master $name]
-  $inst setLocation $x $y
+  $inst setOrient [$best_row getOrient]
+  $inst setLocation $best_x [[$best_row getBBox] yMin]
   $inst setPlacementStatus FIRM
   [$inst findITerm A] connect $input
   set output [odb::dbNet_create $block ${name}_out]
