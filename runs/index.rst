@@ -125,10 +125,19 @@ Each row is a run that decided something. Timing is at SS for setup and at FF fo
      -
    * - 010-top-spine-97 (97.20 um)
      - top
-     - global route; detailed route, six passes (not finished)
+     - detailed route (seven passes, 0 violations), ECO
      - -76.5 ps (flow, global route)
      - -1,435 ps
      - -14.7 ps (flow, global route)
      - 0 after 11 rounds
-     - 24,573 router violations after the first pass, 7 after the sixth
+     - 24,573 router violations after the first pass, 0 after the seventh
      -
+   * - 011-top-signoff
+     - top
+     - GDS, full sign-off (fails)
+     - -26.4 ps
+     - -51.7 ps
+     - -8.3 ps
+     -
+     - 584 M6.W.2, 79 V7.M7.EN.1, 1 short
+     - 
