@@ -6,11 +6,11 @@ Nellore-VMAC is the vector multiply-accumulate unit of a baseband DSP core, in t
 
 The routed slice (103.68 um square): vector banks in the north corners, accumulator banks below them with extra M5 straps over their columns, signal pins on the south edge toward the spine. The placed top with the 97.20 um spine (run 010) is in runs/vmac_placed_97.png, and with the 86.40 um spine (run 008) in runs/vmac_placed_86.png.
 
-The design is **not signed off**. The hardened slice is: its full sign-off run (run 006) ends in SIGNOFF PASS. The top is not routed yet. With the 72.36 um spine its global route did not converge (run 007); at 86.40 um one overflow was left after 30 rounds (run 008), and the detailed router, given those guides, had 31,695 violations after its first pass of 73 minutes (run 009). With the spine at 97.20 um (die 440.64 x 314.82 um) global routing ends clean after 11 rounds, and detailed routing came down from 24,573 violations after its first pass to 7 after its sixth, and was still working on those when the run was stopped at the end of the session's time, so no routed database was written (run 010). With global-route wires the flow estimates setup at SS at -76.5 ps and hold at FF at -14.7 ps. The top therefore has no routed database, GDS or sign-off run yet.
+The design is **not signed off**. The hardened slice is: its full sign-off run (run 006) ends in SIGNOFF PASS. The top is routed with the 97.20 um spine (die 440.64 x 314.82 um): global routing ends clean after 11 rounds and detailed routing with 0 violations after seven passes (run 010). Its first full sign-off run on the routed GDS (run 011, commit a48da0a) passes 19 groups and fails 11: the H-tree's 12 tap buffers lay off the rows or in the wrong orientation (cut-off supplies, one VDD-VSS short, no drop analysis), setup at SS -26.4 ps and hold at FF -8.3 ps after Vt swaps, enable slews of the cloned clock gates, the gate-level simulation of the synthesised top, the slice's cells in the top's GDS, and M6 width and V7 enclosure markers. The tree script now places the buffers on rows (run 011 record); the top has not been routed again with it.
 
 ## Targets and results
 
-Figures are from the runs in runs/, each record naming its commits. The slice's figures come from run 006 (flow of commit 296fc3f, RTL of commit 0629aa1, sign-off record runs/signoff.csv); the top's from runs 007 to 010 (flow of commits 5265567, 7cf94de, f3c4ad0 and 9bbf959, RTL of commit 2af725c), where they are the flow's estimates before routing. Every timing figure rests on the typical-only SRAM views and is an estimate.
+Figures are from the runs in runs/, each record naming its commits. The slice's figures come from run 006 (flow of commit 296fc3f, RTL of commit 0629aa1, sign-off record runs/signoff.csv); the top's from runs 007 to 011 (flow of commits 5265567, 7cf94de, f3c4ad0 and 9bbf959, RTL of commit 2af725c; run 011 is the sign-off run at commit a48da0a, the others the flow's figures). Every timing figure rests on the typical-only SRAM views and is an estimate.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -23,7 +23,9 @@ Figures are from the runs in runs/, each record naming its commits. The slice's 
 | Slice DRC, LVS | clean | 0 markers beyond stock, pass | run 006 |
 | Slice static drop | 1% | 0.81% | run 006 |
 | Slice clock latency, skew, clock-pin slew | 600 ps, 100 ps, 60 ps | 251 ps, 33.4 ps, 26.1 ps | run 006 |
-| Top setup at SS, hold at FF, after the tree | met | -26.8 ps, +7.1 ps (flow); -76.5 ps, -14.7 ps with global-route wires | run 010 |
+| Top setup at SS, hold at FF | met | -26.4 ps, -8.3 ps (sign-off, routed, after Vt swaps) | run 011 |
+| Top sign-off | SIGNOFF PASS | fails: 19 groups pass, 11 fail, ir cannot run | run 011 |
+| Top routing | clean | 0 router violations; sign-off: 1 short, 584 M6.W.2, 79 V7.M7.EN.1 | runs 010, 011 |
 | Top global-route overflow | none | 0 after 11 rounds with the 97.20 um spine; 1 after 30 with 86.40 um; 3,858 after 5 with 72.36 um | runs 010, 008, 007 |
 | Slice utilization | 56% | 57.8% routed | run 006 |
 | Die outline | from the slice outline, spine and channels | 440.64 x 314.82 um (0.139 mm2) with a 97.20 um spine | doc/plan.rst |
@@ -34,13 +36,13 @@ Figures are from the runs in runs/, each record naming its commits. The slice's 
 | Clock tap spread | at most 15 ps | about 5 ps (flow, at the tree); not measured extracted | run 007 |
 | Insertion delay, skew, whole design | 600 ps, 100 ps | spine 503 to 622 ps, slices 517 ps (flow, at the tree; over the limit) | run 010 |
 | Hold on slice-to-spine paths | closed | open (flat timing needs the routed top) | |
-| Top static drop | 2% | open | |
+| Top static drop | 2% | not run: the supplies are not in one piece (off-row tap buffers) | run 011 |
 
 ## Closed and open
 
-Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (doc/design_review.rst), the reference model, the full RTL with 33 scan chains, the testbench and its sign-off checks at both levels, the slice from RTL to GDS and hand-off views with a passing sign-off (run 006), the top's H-tree, gate copies and latency balance, its global route (clean with the 97.20 um spine, run 010), the routed-database ECO stage (its hold swaps ran on the slice; its new setup pass ran only on a copy of the routed slice), and the project's own reset, scan shift (both levels), lane-count and target checks. `make signoff` chains both levels from a clean checkout to GDS, the command at each level and the own scripts; its stages have been run one by one, not yet as one run. RTL freeze is not declared: the top has not been routed, so its runs may still call for RTL changes.
+Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (doc/design_review.rst), the reference model, the full RTL with 33 scan chains, the testbench and its sign-off checks at both levels, the slice from RTL to GDS and hand-off views with a passing sign-off (run 006), the top's H-tree, gate copies and latency balance, its global and detailed route (clean with the 97.20 um spine, run 010), its GDS and a first full sign-off run in both modes (run 011, failing), the routed-database ECO stage (its hold swaps ran on the slice; its setup pass ran on a copy of the routed slice and on the routed top, run 010), and the project's own reset, scan shift (both levels), lane-count and target checks. `make signoff` chains both levels from a clean checkout to GDS, the command at each level and the own scripts; its stages have been run one by one, not yet as one run. RTL freeze is not declared: the top's sign-off run (run 011) still has a gate-level simulation failure and unread inputs that have not been read, and these may call for RTL changes.
 
-Open: the top's routing, whose detailed route with the 97.20 um spine had not converged when this was written (run 010: 24,573 violations after the first pass, 7 after the sixth, no database written), and after it the top's timing closure (setup at SS is estimated at -76.5 ps with global-route wires, and one clock group arrives over the 600 ps insertion-delay limit in the flow's estimate), GDS, full sign-off in both modes, flat timing with the tap spread and flat hold on extracted parasitics, and its static drop; a simulation at LANES = 2; and the locked cell limits, which plan twice the requirements' figures. The H-tree's nets route within the top's clock layer range, M4 to M7, rather than on M6 and M7 alone, since the global router has no layer range of its own for a net. Each open target stands in signoff/pending with its figure.
+Open: the top's closure. A new route with the fixed tree script (about 4 hours 15 minutes from the tree on 14 threads), then the setup and hold misses (a sizing and buffering ECO; Vt swaps alone left -26.4 ps and -8.3 ps), the slews on the cloned clock gates' enable nets, the gate-level simulation failure, the slice cells in the top's GDS, the M6 width and V7 enclosure markers, the 41 unread inputs, and then flat timing with the tap spread and flat hold, and the top's static drop; a simulation at LANES = 2; and the locked cell limits, which plan twice the requirements' figures. The H-tree's nets route within the top's clock layer range, M4 to M7, rather than on M6 and M7 alone, since the global router has no layer range of its own for a net. Each open target stands in signoff/pending with its figure.
 
 ## Use
 
