@@ -51,6 +51,14 @@ if { [llength $slice_cells] > 0 } {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Slew limit on every pin, the slices' pins and the ports among them
+# The libraries limit their own pins to 320 ps, but the slice's timing views and the ports carry
+# no limit, so the repairs left long spine nets into the slices and to the scan outputs weak:
+# on the routed top of run 016 the timer read up to 954 ps at SS on such pins, and flat timing
+# lost 4 ps on one of them (u_slice_7/ctl_cplx, 780 ps), where the slice's input buffer takes
+# the slow edge.
+set_max_transition 320 [current_design]
+
 # Port budgets, from the mean clock arrival at the registers
 # Scan ports leave a quarter of their clock's period outside, since the spine chains start and
 # end anywhere along the strip. Shift mode gives every port that quarter, as only the chains

@@ -5,17 +5,28 @@ source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
 
-# Read the block's constraints as sign-off does, after the tree
+# Read the routed wires' parasitics for each corner, and the block's constraints as sign-off
+# does, after the tree
+# eco_extract.tcl wrote the parasitics in a session of its own, since extraction drops the
+# router's patches from the database that this session writes. One SPEF read for all corners
+# left fast-corner hold several ps off sign-off's. Where the ECO repairs setup (the top), the
+# parasitics come first, as in sign-off: the top's port budgets count from a register that
+# the constraints pick by its clock arrival when they are read. Read before the parasitics,
+# they picked another register on run 016, and the slack from st_ready moved by 2.9 ps.
+proc read_eco_parasitics { } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_route_eco.spef
+  }
+}
+set setup_pass [expr { [info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) != "" }]
+if { $setup_pass } {
+  read_eco_parasitics
+}
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
-
-# Read the routed wires' parasitics for each corner
-# eco_extract.tcl wrote them in a session of its own, since extraction drops the router's
-# patches from the database that this session writes. One SPEF read for all corners left
-# fast-corner hold several ps off sign-off's.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_eco.spef
+if { !$setup_pass } {
+  read_eco_parasitics
 }
 proc report_slack { when } {
   foreach corner $::env(CORNERS) {
@@ -70,7 +81,7 @@ if { [info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) != "" } {
 # stays within a fifth of the standard cells (fill, taps and decap left out), under the
 # specification's quarter.
 set swapped {}
-if { [info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) != "" } {
+if { $setup_pass } {
   set faster { _ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL }
   set standard_cells 0
   set slvt_cells 0
@@ -208,6 +219,7 @@ for { set round 1 } { $round <= 4 } { incr round } {
     break
   }
   set count 0
+  set undone 0
   set this_round {}
   foreach inst $drivers {
     set name [get_full_name $inst]
@@ -216,9 +228,24 @@ for { set round 1 } { $round <= 4 } { incr round } {
       continue
     }
     dict set this_round $name 1
-    incr count [swap_flavour $inst $slower]
+    if { ![swap_flavour $inst $slower] } {
+      continue
+    }
+    # Where the ECO repairs setup, a swap that leaves a path through the cell under the setup
+    # margin is undone. On run 016 the hold rounds slowed the hold buffers on the path from
+    # st_ready to u_store/count[2], which sign-off then read 0.15 ps short of setup.
+    if { $setup_pass } {
+      set output [lindex [get_pins -quiet -of_objects $inst -filter "direction==output"] 0]
+      if { $output != "" && [get_property $output slack_max] < $::env(ECO_SETUP_MARGIN) } {
+        replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+        dict unset swapped $name
+        incr undone
+        continue
+      }
+    }
+    incr count
   }
-  utl::info FLW 961 "Round $round: $found endpoints under the margin, $count cells swapped to a slower flavour."
+  utl::info FLW 961 "Round $round: $found endpoints under the margin, $count cells swapped to a slower flavour, $undone swaps undone for setup."
   if { $count == 0 } {
     break
   }

@@ -35,6 +35,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(VMAC_BANK_LIBS) $(VMAC_SLICE_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(VMAC_BANK_LIBS) $(wildcard $(VMAC_SLICE_VIEWS)/vmac_slice_fast.lib)
+# The routed ECO loads the typical corner as well, where sign-off judges clock slew.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(VMAC_BANK_LIBS) $(wildcard $(VMAC_SLICE_VIEWS)/vmac_slice_typical.lib)
 
 # Synthesis
 # LVT first gives LVT flops and clock buffers, and keeps SLVT to the cells that need the speed.

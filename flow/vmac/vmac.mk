@@ -5,7 +5,7 @@ VMAC_SLICE_VIEWS ?= $(SLICE_VIEWS)
 VMAC_RESULTS = build/flow/vmac/results/asap7/vmac/base
 vmac_make = $(call flow_make,vmac) VMAC_SLICE_VIEWS=$(VMAC_SLICE_VIEWS)
 
-.PHONY: vmac-synth vmac-floorplan vmac-place vmac-cts vmac-grt vmac-grt-guides vmac-route vmac-eco vmac-final vmac-check vmac-timing vmac-congestion vmac-cuts vmac-image vmac-image-routed vmac-bumps views views-check vmac-clean
+.PHONY: vmac-synth vmac-floorplan vmac-place vmac-cts vmac-grt vmac-grt-guides vmac-route vmac-eco vmac-eco-physical vmac-final vmac-check vmac-timing vmac-congestion vmac-cuts vmac-image vmac-image-routed vmac-bumps views views-check vmac-clean
 
 # Synthesise the spine around the slices, which needs no slice views yet
 vmac-synth:
@@ -32,12 +32,31 @@ vmac-grt-guides:
 vmac-route:
 	$(vmac_make) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Setup and hold repair by threshold-voltage swaps on the routed database, in place, before the final stage
+# The routed ECO, in place, before the final stage: setup and hold repair by threshold-voltage
+# swaps on the routed wires. The swaps run twice, each in a session of its own: the second reads
+# the first's database afresh and mends what is left. After the H-tree taps' buffers are
+# swapped, the session's own setup figures go wrong: run 016's ECO read +10.6 ps where a fresh
+# session read -2.7 ps on the same database, and run 018's first pass read -1631.7 ps where the
+# second pass, reading its database afresh, found -4.6 ps and one endpoint to mend.
+VMAC_ECO_SWAPS = ECO_SDC=constraints/vmac_func.sdc ECO_HOLD_MARGIN=8 ECO_PORT_HOLD_MARGIN=16 ECO_SETUP_MARGIN=5 \
+  ECO_CLOCK_TCL=flow/vmac/eco_taps.tcl
 vmac-eco:
 	$(vmac_make) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(vmac_make) run RUN_SCRIPT=flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold \
-	  ECO_SDC=constraints/vmac_func.sdc ECO_HOLD_MARGIN=8 ECO_PORT_HOLD_MARGIN=16 ECO_SETUP_MARGIN=5 \
-	  ECO_CLOCK_TCL=flow/vmac/eco_taps.tcl
+	$(vmac_make) run RUN_SCRIPT=flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold $(VMAC_ECO_SWAPS) || true
+	$(vmac_make) run RUN_SCRIPT=flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold_2 $(VMAC_ECO_SWAPS)
+
+# Physical ECO on the routed database: larger drivers, split clock leaves and repeaters, with
+# their nets routed anew (flow/vmac/eco_physical.tcl), to run ahead of vmac-eco. Not part of
+# make signoff: on run 016's database its detailed route rerouted the whole top and was stopped
+# (runs/018-top-fifth-pass.rst). Margins: data slew 20 ps under the libraries' 320, clock slew
+# 5 ps under sign-off's 60 at TT, and 15 ps of setup on paths into a slice.
+VMAC_ECO_PHYSICAL = ECO_SDC=constraints/vmac_func.sdc ECO_MAX_SLEW=320 ECO_SLEW_MARGIN=20 \
+  ECO_CLOCK_SLEW=60 ECO_CLOCK_SLEW_MARGIN=5 ECO_CLOCK_CORNER=typical ECO_SLICE_SETUP_MARGIN=15 \
+  ECO_WIRE_DELAY=100 ECO_REPEATER=BUFx8_ASAP7_75t_L
+vmac-eco-physical:
+	$(vmac_make) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(vmac_make) run RUN_SCRIPT=flow/vmac/eco_physical.tcl RUN_LOG_NAME_STEM=5_4_eco_physical \
+	  CORNERS="slow fast typical" $(VMAC_ECO_PHYSICAL)
 
 vmac-final:
 	$(vmac_make) do-finish

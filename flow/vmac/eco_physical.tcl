@@ -1,0 +1,374 @@
+# Physical ECO on the routed top: larger drivers, split clock leaves and repeaters, routed
+# incrementally
+#
+# The threshold-voltage swaps of the routed ECO (flow/common/eco_hold.tcl) keep footprints and
+# wires, so they cannot mend a miss whose cause is a weak driver or a long wire. On the routed
+# top of run 016 three such misses were left at sign-off:
+# - data slew at SS over 320 ps on three pins, behind a BUFx2 that the placement's repair left
+#   97 um from its loads and an SDFHx1 driving 41 um;
+# - clock slew at TT over 60 ps on a leaf of 18 registers over 68.6 um behind one balance delay;
+# - in flat timing, setup -4.0 ps from u_seq/ctl_cplx into u_slice_7, where one BUFx5 drives
+#   67.6 fF of wire to three slices and the far slice pin takes most of the path's delay.
+# This stage reads the routed wires' parasitics (eco_extract.tcl), mends each such place at its
+# cause, legalizes only the new and resized cells, and routes the nets they touch. It runs
+# before the swaps, which then see the final wires.
+#
+# Each pass takes the pins from the timer over a limit less a margin, so that the wires that
+# the router lays anew may read a little worse than the old ones.
+#
+# Status: not part of make signoff (make vmac-eco-physical). On run 016's database, read with the
+# slew limit that the constraints now set on every pin, it enlarged 465 drivers, added 229
+# repeaters and split one clock leaf; its detailed route then took the whole top anew (17,853
+# violations at 80% of the first pass, 44 minutes on 4 threads) and was stopped when the machine
+# ran out of memory beside another route (runs/018-top-fifth-pass.rst). Routing only the touched
+# nets is still to be found.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
+
+# Parasitics first, then the constraints, in sign-off's order: the port budgets count from a
+# register that the constraints pick by its clock arrival when they are read.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_eco.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set max_slew $::env(ECO_MAX_SLEW)
+set slew_margin $::env(ECO_SLEW_MARGIN)
+set clock_slew $::env(ECO_CLOCK_SLEW)
+set clock_slew_margin $::env(ECO_CLOCK_SLEW_MARGIN)
+set clock_corner $::env(ECO_CLOCK_CORNER)
+set slice_margin $::env(ECO_SLICE_SETUP_MARGIN)
+set wire_delay_limit $::env(ECO_WIRE_DELAY)
+set dont_use [split $::env(DONT_USE_CELLS)]
+
+# Names of the instances that this stage resizes or adds, which alone may move
+set ::eco_changed {}
+# Nets whose wires are destroyed and laid anew
+set ::eco_nets {}
+
+proc eco_touch { inst } {
+  dict set ::eco_changed [$inst getName] 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      dict set ::eco_nets [$net getName] 1
+    }
+  }
+}
+
+proc dont_use { name } {
+  foreach pattern $::dont_use {
+    if { [string match $pattern $name] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Library cells of the same function and flavour with a larger drive, weakest first
+# ASAP7 names a cell FUNCTIONx<drive>[f]_ASAP7_75t_<flavour>.
+proc larger_cells { master } {
+  if { ![regexp {^(.+)x([0-9]+)(f?)_ASAP7_75t_([A-Z]+)$} $master -> function drive suffix flavour] } {
+    return {}
+  }
+  set found {}
+  foreach cell [get_lib_cells -quiet */${function}x*_ASAP7_75t_$flavour] {
+    set name [get_name $cell]
+    if { ![regexp "^${function}x(\[0-9\]+)(f?)_ASAP7_75t_${flavour}\$" $name -> other other_suffix] } {
+      continue
+    }
+    if { [dont_use $name] || $other < $drive || ($other == $drive && $other_suffix <= $suffix) } {
+      continue
+    }
+    lappend found [list $other $other_suffix $name]
+  }
+  return [lmap entry [lsort -index 1 [lsort -integer -index 0 $found]] { lindex $entry 2 }]
+}
+
+proc grow { inst_name master } {
+  replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$master] 0]
+  eco_touch [$::block findInst $inst_name]
+}
+
+# Pins over a slew limit less the margin at a corner, with their slews, from the timer's report
+proc slew_pins { corner limit } {
+  set_max_transition $limit [current_design]
+  set report [sta::redirect_string_begin]
+  report_check_types -max_slew -violators -corner $corner
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if { [regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name limit_read slew] } {
+      set pin [get_pins -quiet $name]
+      if { $pin != "" } {
+        dict set pins $name $slew
+      }
+    }
+  }
+  return $pins
+}
+
+proc driver_of { pin_name } {
+  set pin [get_pins $pin_name]
+  if { [get_property $pin direction] == "output" } {
+    return $pin
+  }
+  return [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+}
+
+proc worst_load_slew { driver corner } {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction==input"] {
+    set slew [sta::redirect_string_begin]
+    report_slews -corner $corner $pin
+    set text [sta::redirect_string_end]
+    foreach value [regexp -all -inline {[0-9]+\.[0-9]+} $text] {
+      set worst [expr { max($worst, $value) }]
+    }
+  }
+  return $worst
+}
+
+# The global router takes note of every net that the edits below touch
+remove_fillers
+global_route -start_incremental -allow_congestion
+
+# 1. Data slew: a larger driver, or a repeater at the far loads where none is large enough
+set target [expr { $max_slew - $slew_margin }]
+set grown 0
+set repeaters 0
+foreach corner $::env(CORNERS) {
+  dict for {name slew} [slew_pins $corner $target] {
+    set driver [driver_of $name]
+    if { $driver == "" } {
+      continue
+    }
+    set driver_iterm [$block findITerm [get_full_name $driver]]
+    if { $driver_iterm == "NULL" || [[$driver_iterm getNet] getSigType] == "CLOCK" } {
+      continue
+    }
+    set inst [$driver_iterm getInst]
+    set inst_name [$inst getName]
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    if { [worst_load_slew $driver $corner] <= $target } {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set fixed 0
+    foreach larger [larger_cells $master] {
+      replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$larger] 0]
+      set reached [worst_load_slew $driver $corner]
+      puts [format "  %s as %s: %.1f ps" $inst_name $larger $reached]
+      if { $reached <= $target } {
+        set fixed 1
+        break
+      }
+    }
+    if { $fixed } {
+      eco_touch $inst
+      incr grown
+      utl::info FLW 981 [format "Slew %.1f ps at %s, %s: driver %s from %s to %s." $slew $name $corner $inst_name $master $larger]
+      continue
+    }
+    replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$master] 0]
+    # A repeater at the loads over the limit, driven from the old wire
+    set loads [lmap pin [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"] { get_full_name $pin }]
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      if { [worst_load_slew [get_pins $load] $corner] > $target || $load == $name } {
+        lappend far [get_pins $load]
+        lassign [[[$block findITerm $load] getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    set x [expr { double($sum_x) / [llength $far] / $dbu }]
+    set y [expr { double($sum_y) / [llength $far] / $dbu }]
+    set buffer_name eco_slew_[incr repeaters]
+    insert_buffer -buffer_cell $::env(ECO_REPEATER) -net [get_nets -of_objects $driver] -load_pins $far \
+      -location [list $x $y] -buffer_name $buffer_name -net_name ${buffer_name}_net
+    set buffer [[[[$block findITerm [get_full_name [lindex $far 0]]] getNet] getFirstOutput] getInst]
+    set buffer_name [$buffer getName]
+    eco_touch $buffer
+    eco_touch $inst
+    utl::info FLW 982 [format "Slew %.1f ps at %s, %s: repeater %s for %d loads, no larger %s serves." $slew $name $corner $buffer_name [llength $far] $master]
+  }
+}
+utl::info FLW 983 "Data slew: $grown drivers enlarged, $repeaters repeaters added."
+
+# 2. Clock slew at the registers: split the leaf, with a copy of its buffer on the same input
+# A larger buffer would shift the leaf's arrival; a copy on the same input keeps it within a
+# few ps and halves the wire that each buffer drives.
+set target [expr { $clock_slew - $clock_slew_margin }]
+# The pins' largest slew over all corners picks the candidates, and the clock corner decides.
+set candidates {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if { [get_property $pin slew_max] > $target } {
+    dict set candidates [get_full_name [get_nets -of_objects $pin]] 1
+  }
+}
+set leaves {}
+foreach net_name [dict keys $candidates] {
+  set driver [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction==output"]
+  if { $driver != "" && [worst_load_slew $driver $clock_corner] > $target } {
+    dict set leaves $net_name [get_full_name $driver]
+  }
+}
+utl::info FLW 980 "[dict size $candidates] clock leaves read over [format %.0f $target] ps at some corner, [dict size $leaves] of them at $clock_corner."
+set split 0
+dict for {net_name driver_name} $leaves {
+  set net [$block findNet $net_name]
+  set driver [[$block findITerm $driver_name] getInst]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if { [llength $sinks] < 4 } {
+    utl::warn FLW 984 "Clock leaf $net_name over the slew target has [llength $sinks] registers, too few to split."
+    continue
+  }
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr { [llength $sorted] / 2 }]
+  set moved [lrange $sorted $half end]
+  set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_eco]
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  set leaf [odb::dbNet_create $block ${net_name}_eco]
+  $leaf setSigType CLOCK
+  [$copy findITerm Y] connect $leaf
+  set sum_x 0
+  set sum_y 0
+  foreach sink $moved {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $leaf
+    incr sum_x [lindex $sink 1]
+    incr sum_y [lindex $sink 2]
+  }
+  $copy setLocation [expr { $sum_x / [llength $moved] }] [expr { $sum_y / [llength $moved] }]
+  $copy setPlacementStatus PLACED
+  eco_touch $copy
+  dict set ::eco_nets $net_name 1
+  incr split
+  utl::info FLW 985 "Clock leaf $net_name split: [llength $moved] of [llength $sinks] registers moved to [$copy getName]."
+}
+utl::info FLW 986 "Clock slew: $split leaves split."
+
+# 3. Setup into the slices: a repeater halfway along the longest wire of each near path
+# The slices' timing views read paths into a slice several ps better than flat timing (run 016:
+# the ctl_cplx path met at the top and missed by 4.0 ps flat), so paths that end at a slice pin
+# keep a margin of their own. A wire whose delay exceeds the limit gets a repeater halfway
+# between its driver and the far pin, which then drives that pin alone.
+set slice_pins [get_pins -quiet -of_objects [get_cells -filter "ref_name == vmac_slice" *] -filter "direction==input"]
+set rebuffered 0
+if { [llength $slice_pins] > 0 } {
+  set ends [find_timing_paths -path_delay max -to $slice_pins -slack_max $slice_margin -group_path_count 1000 -endpoint_path_count 1]
+  foreach end $ends {
+    set best ""
+    set best_delay 0
+    set previous ""
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if { $previous != "" && [get_property $pin direction] == "input" && [get_property $previous direction] == "output" } {
+        set delay [expr { $arrival - $previous_arrival }]
+        if { $delay > $best_delay } {
+          set best_delay $delay
+          set best [list $previous $pin]
+        }
+      }
+      set previous $pin
+      set previous_arrival $arrival
+    }
+    if { $best == "" || $best_delay < $wire_delay_limit } {
+      continue
+    }
+    lassign $best from to
+    set from_iterm [$block findITerm [get_full_name $from]]
+    set to_iterm [$block findITerm [get_full_name $to]]
+    if { $from_iterm == "NULL" || $to_iterm == "NULL" } {
+      continue
+    }
+    set from_inst [$from_iterm getInst]
+    lassign [$from_inst getLocation] x0 y0
+    lassign [$to_iterm getAvgXY] found x1 y1
+    set x [expr { ($x0 + $x1) / 2.0 / $dbu }]
+    set y [expr { ($y0 + $y1) / 2.0 / $dbu }]
+    set buffer_name eco_wire_[incr rebuffered]
+    insert_buffer -buffer_cell $::env(ECO_REPEATER) -net [get_nets -of_objects $to] -load_pins [list $to] \
+      -location [list $x $y] -buffer_name $buffer_name -net_name ${buffer_name}_net
+    set buffer [[[[$to_iterm getNet] getFirstOutput] getInst]
+    set buffer_name [$buffer getName]
+    eco_touch $buffer
+    utl::info FLW 987 [format "Wire of %.1f ps from %s to %s (slack %.1f ps): repeater %s." \
+      $best_delay [get_full_name $from] [get_full_name $to] [expr { [$end slack] * 1e12 }] $buffer_name]
+  }
+}
+utl::info FLW 988 "Setup into the slices: $rebuffered repeaters added."
+
+if { [dict size $::eco_changed] == 0 } {
+  utl::info FLW 989 "Nothing to mend; the routed database stays as it is."
+  exit 0
+}
+
+# Legalize the changed cells alone, with the rest locked in place
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "PLACED" && ![dict exists $::eco_changed [$inst getName]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+dict for {name value} $::eco_changed {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  utl::info FLW 990 [format "%s (%s) at %.3f %.3f" $name [[$inst getMaster] getName] [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+}
+
+# Route the touched nets anew
+foreach name [dict keys $::eco_nets] {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 991 "[dict size $::eco_changed] cells changed, [dict size $::eco_nets] nets to route."
+global_route -end_incremental -allow_congestion
+set drc_report $::env(REPORTS_DIR)/5_4_eco_physical_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+
+# Fill, supplies, and the routed database in place of the old one
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+set handle [open $drc_report]
+set violations [llength [regexp -all -inline -line {^\s*violation type} [read $handle]]]
+close $handle
+write_db $::env(RESULTS_DIR)/5_route.odb
+if { $violations > 0 } {
+  utl::error FLW 992 "The ECO's detailed route leaves $violations violations ($drc_report)."
+}
+utl::info FLW 993 "The ECO's detailed route leaves no violation."
