@@ -34,10 +34,11 @@ vmac-route:
 
 # The routed ECO, in place, before the final stage: setup and hold repair by threshold-voltage
 # swaps on the routed wires. The swaps run twice, each in a session of its own: the second reads
-# the first's database afresh and mends what is left. After the H-tree taps' buffers are
-# swapped, the session's own setup figures go wrong: run 016's ECO read +10.6 ps where a fresh
-# session read -2.7 ps on the same database, and run 018's first pass read -1631.7 ps where the
-# second pass, reading its database afresh, found -4.6 ps and one endpoint to mend.
+# the first's database afresh and mends what is left. After the hold rounds' swaps, the
+# session's own setup figures are wrong, for a cause not yet found: run 016's ECO read +10.6 ps
+# where a fresh session read -2.7 ps on the same database, and run 018's first pass read
+# -1631.7 ps where the second pass, reading its database afresh, found -4.6 ps and one endpoint
+# to mend.
 VMAC_ECO_SWAPS = ECO_SDC=constraints/vmac_func.sdc ECO_HOLD_MARGIN=8 ECO_PORT_HOLD_MARGIN=16 ECO_SETUP_MARGIN=5 \
   ECO_CLOCK_TCL=flow/vmac/eco_taps.tcl
 vmac-eco:
