@@ -87,3 +87,45 @@ foreach corner $::env(CORNERS) {
     puts [format "  %-20s %7.1f ps" $pin $arrival]
   }
 }
+
+# Speed up the leaf buffers of the latest spine registers, by one threshold voltage
+# The skew target counts over both levels' registers, and its earliest registers sit inside the
+# slices (flat timing of run 018 at SS: u_slice_3/pi_q[119] at 492.2 ps), which this session
+# cannot see. Spine registers later than ECO_LATE_CLOCK at SS have the buffer that drives their
+# clock pin swapped to the next faster flavour, which keeps footprint, pins and wires. Run 018
+# missed the 100 ps skew by 0.6 ps on one register at the end of its leaf (u_load/slice_data[234]
+# at 592.8 ps); the limit of 588 ps leaves 4 ps of the target to the routing of the next run.
+if { [info exists ::env(ECO_LATE_CLOCK)] && $::env(ECO_LATE_CLOCK) != "" } {
+  set late_limit [expr { $::env(ECO_LATE_CLOCK) * 1e-12 }]
+  set tap_faster { _ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL }
+  set late_buffers {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set latest 0
+    dict for {key time} [::clock_arrival::edges $vertex rise max] {
+      lassign $key clock key_corner edge
+      if { $key_corner == "slow" && $edge == "rise" } {
+        set latest [expr { max($latest, $time) }]
+      }
+    }
+    if { $latest > $late_limit } {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if { $driver != "" } {
+        dict set late_buffers [get_full_name [get_cells -of_objects $driver]] [format "%.1f" [expr { $latest * 1e12 }]]
+      }
+    }
+  }
+  set late_swaps 0
+  dict for {name arrival} $late_buffers {
+    set inst [get_cells $name]
+    set cell [get_property $inst ref_name]
+    set target [string map $tap_faster $cell]
+    if { $target == $cell || ![regexp {^BUF} $cell] } {
+      continue
+    }
+    replace_cell $inst [lindex [get_lib_cells */$target] 0]
+    incr late_swaps
+    utl::info FLW 974 "Leaf $name ($arrival ps at SS) from $cell to $target."
+  }
+  utl::info FLW 975 "[dict size $late_buffers] leaf buffers drive registers later than $::env(ECO_LATE_CLOCK) ps at SS, $late_swaps swapped."
+}
