@@ -195,6 +195,15 @@ Each row is a run that decided something. Timing is at SS for setup and at FF fo
      -
      -
      -
+   * - 018-top-fifth-pass
+     - both
+     - slice: ``make signoff`` from a clean checkout as far as the slice's sign-off (SIGNOFF PASS, figures as run 012); top: from synthesis with a 320 ps slew limit on every pin, routed (0 violations, 1 h 26 min), ECO in fresh sessions with a late-leaf swap, GDS, full sign-off (setup, hold and flat timing closed; electrical at the scan outputs, clock-pin slew and the lumped drop open); physical ECO tried on run 016
+     - +11.1 ps
+     - 0
+     - +4.5 ps
+     - 0 after the extra rounds
+     - 0 (sampled windows); 24,937 router violations after the first pass, 0 after the seventh
+     - 10,340 um2 spine
 
 RTL freeze
 ----------

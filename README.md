@@ -4,60 +4,60 @@ Nellore-VMAC is the vector multiply-accumulate unit of a baseband DSP core, in t
 
 ![Routed top](runs/vmac_routed.png)
 
-The routed top of run 016 (440.64 x 314.82 um), drawn from its GDS with M5 (magenta), M6 (cyan) and M7 (yellow) only: the slices' M5 straps in the two rows, the spine's buses on M6 across the 97.20 um strip, and the H-tree's trunk on M6 along the strip's centre line with its column branches on M7. The other pictures are in runs/.
+The routed top of run 018 (440.64 x 314.82 um), drawn from its GDS with M5 (magenta), M6 (cyan) and M7 (yellow) only: the slices' M5 straps in the two rows, the spine's buses on M6 across the 97.20 um strip, and the H-tree's trunk on M6 along the strip's centre line with its column branches on M7. The other pictures are in runs/.
 
-The design is **not signed off**. The hardened slice is: its sign-off run ends in SIGNOFF PASS (28 groups, run 012's database on the current sign-off command). The top was built again from its floorplan in run 016 and routed with 0 violations. Its sign-off run passes 24 groups, among them DRC (288 sampled windows), LVS, gate-level simulation, equivalence, crossings, coverage, mutants, the outline goal and every hold check. It misses setup at SS by 0.15 ps on one endpoint, slew on 3 pins, and clock-pin slew on one pin at TT. Its drop figure comes from the solver joining each slice's current at one node, a fault of the command; the project's own drop check, which shares that current among the stacks, stands in. Flat timing closes hold on every slice-to-spine and spine-to-slice path and meets tap spread and insertion delay, and misses setup by 4.0 ps on one spine-to-slice path and skew by 1.1 ps.
+The design is **not signed off**. The hardened slice is: its sign-off ends in SIGNOFF PASS, on run 012's database with the current command, and again from a clean checkout of commit f7edc7b, where `make signoff` built the slice from its RTL to GDS and signed it off with the same figures (run 018). The top was built again from its synthesized netlist in run 018, with a 320 ps slew limit on every pin, and routed with 0 violations. Its sign-off run ends in SIGNOFF OPEN: 26 groups pass, among them DRC (288 sampled windows), LVS, gate-level simulation, equivalence, crossings, coverage, mutants, slack, levels and the outline goal, and the three open groups (electrical, clocks, drop) are on the pending list. Every setup and hold check is met at every corner in both modes. Flat timing over both levels closes setup, hold, the hold across the slice boundary, tap spread, insertion delay and skew, and fails only the H-tree layer check on 0.58 um of one tree net. Open: slew at the scan outputs, which the new limit judges for the first time, clock-pin slew on 11 pins at TT, and the sign-off drop, whose solver joins each slice's current at one node (a fault of the command; the project's own drop check stands in). `make signoff` has not yet run to its end as one command.
 
 ## Targets and results
 
-Figures come from the runs in runs/, each record naming its commits. The slice's figures come from run 012 (flow of commit 52a7408, RTL of commit a72a5b4), with its sign-off run again at commit dfab928, on the RTL with LANES = 2 merged (same figures). The top's come from run 016 (flow of commit dfab928, netlist of the RTL of commit a72a5b4, slice views of run 012), with its sign-off run at commit dfab928 (the levels group again after the slice's sign-off was repeated on the merged RTL). The sign-off figures are in runs/signoff.csv. Every timing figure rests on the typical-only SRAM views and is an estimate, as are power and drop, which take the banks' power from their Liberty alone.
+Figures come from the runs in runs/, each record naming its commits. The slice's figures come from run 012 (flow of commit 52a7408, RTL of commit a72a5b4); its sign-off ran again at commit dfab928 and from a clean checkout of commit f7edc7b (run 018), with the same figures. The top's come from run 018 (flow of commits 0c125d3 and f6662a1, netlist of the RTL of commit a72a5b4, slice views of run 012), with its sign-off run at commit 149e1ce. The sign-off figures are in runs/signoff.csv. Every timing figure rests on the typical-only SRAM views and is an estimate, as are power and drop, which take the banks' power from their Liberty alone.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.1 GHz (909 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slice +67.5 ps; top -0.15 ps on 1 of 28,781 endpoints (sign-off), -4.0 ps on 1 path (flat) | 012, 016 |
-| Core clock, hold at SS and FF | met, 10 ps uncertainty | slice +8.0 ps at FF; top +20.5 ps at SS, +5.3 ps at FF (sign-off), +19.0 and +4.0 ps (flat) | 012, 016 |
-| Fabric clock | 500 MHz, asynchronous | hclk paths met at every corner in both modes; the crossings group passes | 016 |
-| Scan shift | 100 MHz, shift mode | shift mode met at every corner (setup +504.5 ps, hold +5.3 ps); all 33 chains shift clean in simulation | 016 |
-| Port budgets | operations 320 ps, load/store 455 ps, status 365 ps, AHB-Lite 900 ps | met but st_ready to u_store/count[2] (-0.15 ps); port-register skew 26.9 ps (limit 45.5 ps) | 016 |
+| Core clock, setup at SS | 1.1 GHz (909 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slice +67.5 ps; top +11.1 ps (sign-off), +16.4 ps (flat) | 012, 018 |
+| Core clock, hold at SS and FF | met, 10 ps uncertainty | slice +8.0 ps at FF; top +20.3 ps at SS, +4.5 ps at FF (sign-off), +12.2 and +4.0 ps (flat) | 012, 018 |
+| Fabric clock | 500 MHz, asynchronous | hclk paths met at every corner in both modes; the crossings group passes | 018 |
+| Scan shift | 100 MHz, shift mode | shift mode met at every corner (setup +532.4 ps, hold +4.5 ps); all 33 chains shift clean in simulation | 018 |
+| Port budgets | operations 320 ps, load/store 455 ps, status 365 ps, AHB-Lite 900 ps | met; port-register skew 32.3 ps (limit 45.5 ps) | 018 |
 | PERM, accumulator read to write-back | at most 7 cycles | 7 cycles; a dependent PERM issues 7 cycles after the one before | bench `test=permute` |
 | Crossbar operand, bank read to accumulator write | at most 9 cycles | a PERM on the MAC's row issues 10 cycles after a crossbar MAC, the 9-cycle write and one (the bench measures issue spacing) | bench `test=permute` |
 | FIR workload, share of peak | at least 94% | 95.47% (LANES = 4), 96.94% (LANES = 2) | bench `test=fir`, run 017 |
 | Slice utilization | 56% | 57.6% routed | 012 |
-| Outline | slice at most 11,100 um2, top at most 142,000 um2 | 10,749.5 um2 (103.68 um square), 138,722 um2 (440.64 x 314.82 um) | 012, 016 |
-| Channels | at most 10 um | 5.13 to 5.18 um | 016 |
-| H-tree | scripted, on M6 and M7 | 1,033.8 of 1,048.1 um on M6 and M7, the rest pin access within 0.6 um of a pin | 016 |
-| Tap arrival spread | at most 15 ps | 7.6 ps at SS, 11.7 ps at FF (flat) | 016 |
-| Insertion delay, skew | 600 ps, 100 ps | 581.3 ps, 101.1 ps at SS over both levels' registers (flat) | 016 |
-| Hold, slice-to-spine and spine-to-slice | closed | closed: worst +18.1 ps at FF, 0 endpoints failing (flat); every hold check met (sign-off) | 016 |
-| Hold buffers | under 10% of cell area | 9.02% of the whole design's standard-cell area | 016 |
-| SLVT share | at most 25% of cells | 0.6% of the whole design's cells | 016 |
-| Slew, capacitance | 320 ps, Liberty limits | 3 pins over at SS (346.9 ps), none at TT and FF; capacitance met | 016 |
-| Clock-pin slew | at most 60 ps at TT | 66.6 ps on 1 of 12,828 pins | 016 |
+| Outline | slice at most 11,100 um2, top at most 142,000 um2 | 10,749.5 um2 (103.68 um square), 138,722 um2 (440.64 x 314.82 um) | 012, 018 |
+| Channels | at most 10 um | 5.13 to 5.18 um | 018 |
+| H-tree | scripted, on M6 and M7 | 1,033.2 of 1,050.2 um on M6 and M7 and 16.5 um of pin access within 0.6 um of a pin; 0.58 um on M4 and M5 on clock_east_out beyond it, which fails the check | 018 |
+| Tap arrival spread | at most 15 ps | 7.8 ps at SS, 14.2 ps at FF (flat) | 018 |
+| Insertion delay, skew | 600 ps, 100 ps | 586.0 ps, 93.8 ps at SS over both levels' registers (flat) | 018 |
+| Hold, slice-to-spine and spine-to-slice | closed | closed: worst +22.0 ps at FF, 0 endpoints failing (flat); every hold check met (sign-off) | 018 |
+| Hold buffers | under 10% of cell area | 9.13% of the whole design's standard-cell area | 018 |
+| SLVT share | at most 25% of cells | 0.6% of the whole design's cells (1,870 of 310,036) | 018 |
+| Slew, capacitance | 320 ps on every pin, Liberty limits | 10 pins over at SS (scan_out[25] 752.2 ps, seven more scan outputs, two scan enable pins at 326.2 ps), 7 at TT, 8 at FF; capacitance met | 018 |
+| Clock-pin slew | at most 60 ps at TT | 71.7 ps on 11 of 12,828 pins | 018 |
 | Static drop, slice | 1% of 3% | 0.84% | 012 |
-| Static drop, top | 2% of 3% | own check (`make ir-top`): 1.13% VDD, 1.26% VSS; sign-off's lumped model: 4.91%, 4.11% | 016 |
-| DRC, LVS | clean | pass at both levels (top DRC on 288 sampled windows) | 012, 016 |
-| Scan | full scan, chains of at most 2,000 flops | 33 chains (3 in each slice, 8 on clk and 1 on hclk in the spine), longest 1,593 flops; all shift clean in simulation | 012, 016 |
-| Clock gating | gated register groups | 309 integrated clock gates: 200 in the slices, 109 in the spine (62 gates and 47 column copies) | 016 |
-| Power, FIR workload at TT | reported | slice 59.48 mW, unit 484.1 mW (macros from their Liberty) | 012, 016 |
+| Static drop, top | 2% of 3% | own check (`make ir-top`): 1.13% VDD, 1.26% VSS; sign-off's lumped model: 4.91%, 4.11% | 018 |
+| DRC, LVS | clean | pass at both levels (top DRC on 288 sampled windows) | 012, 018 |
+| Scan | full scan, chains of at most 2,000 flops | 33 chains (3 in each slice, 8 on clk and 1 on hclk in the spine), longest 1,593 flops; all shift clean in simulation | 012, 018 |
+| Clock gating | gated register groups | 311 integrated clock gates: 200 in the slices, 111 in the spine (62 gates and 49 column copies) | 018 |
+| Power, FIR workload at TT | reported | slice 59.48 mW, unit 484.4 mW (macros from their Liberty) | 012, 018 |
 | Size, slice | about 21,000 cells | 23,444 synthesized, 29,523 routed | 012 |
-| Size, spine | about 18,000 cells | 42,192 synthesized, 71,378 routed | 016 |
-| Size, unit | about 186,000 cells and 48 macros | 229,744 synthesized, 307,562 routed, 48 macros (doc/plan.rst, Size) | 016 |
+| Size, spine | about 18,000 cells | 42,192 synthesized, 73,852 routed | 018 |
+| Size, unit | about 186,000 cells and 48 macros | 229,744 synthesized, 310,036 routed, 48 macros (doc/plan.rst, Size) | 018 |
 | Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 16 of 16 bench items; top 99.6% and 99.6%, slice 98.3% and 98.6%; top 96.7% and 100%, slice 100% and 90% | 016, 012 |
 
 ## Closed and open
 
-Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (doc/design_review.rst), the reference model, the full RTL with 33 scan chains, the testbench and its sign-off checks at both levels, the LANES = 2 configuration (elaborated and simulated, run 017), the slice from RTL to GDS with a passing sign-off, the top from floorplan to GDS (run 016) with its H-tree on M6 and M7, the hold on every path across the slice boundary, the drop on both rails by the project's own check, the hand-off views of both levels with their read-back (`make views`, `make views-check`, run 015), the integration notes with the budgets (doc/integration.rst), and the project's own reset, scan shift, lane-count, freeze, target, drop and flat timing checks.
+Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (doc/design_review.rst), the reference model, the full RTL with 33 scan chains, the testbench and its sign-off checks at both levels, the LANES = 2 configuration (elaborated and simulated, run 017), the slice from RTL to GDS with a passing sign-off, the top from synthesis to GDS (run 018) with its H-tree on M6 and M7 but for 0.58 um, setup and hold at every corner and in flat timing, the hold on every path across the slice boundary, tap spread, insertion delay and skew over both levels, the drop on both rails by the project's own check, the hand-off views of both levels with their read-back (`make views`, `make views-check`, run 015, and again on run 016's database; not yet written from run 018's), the integration notes with the budgets (doc/integration.rst, with run 016's figures), and the project's own reset, scan shift, lane-count, freeze, target, drop and flat timing checks.
 
 RTL freeze is declared at commit a72a5b4 (runs/index.rst). The LANES = 2 change made since leaves the LANES = 4 netlist of the top identical to the frozen RTL's and that of the slice equivalent to it (`make freeze-check`, run 017).
 
-Open, each in signoff/pending with its figure and cause (run 016):
+Open, each in signoff/pending with its figure and cause (run 018):
 
-- Setup at SS, -0.15 ps on one endpoint, st_ready to u_store/count[2].
-- Slew at SS on 3 pins (346.9 and 330.3 ps against 320): a repair buffer left 97 um from its two loads, and a flip-flop driving an inverter 41 um away. Each needs a larger driver or a buffer with new wires, which the routed ECO's threshold-voltage swaps cannot give.
-- Clock-pin slew 66.6 ps at TT on one pin, at the end of a leaf that a balance delay chain drives from one point (18 registers over 68.6 um). The wide-leaf split runs before the balance that inserts those chains.
-- Flat timing at SS: setup -4.0 ps on one spine-to-slice control path, and skew 101.1 ps over both levels' registers.
+- Slew over 320 ps on 10 pins at SS: eight scan outputs (worst scan_out[25], 752.2 ps) and the scan enable at two AHB registers (326.2 ps). The constraints limit the ports and the slices' pins since run 018; before, nothing judged them. The spine chains' output inverters sit beside the chains' last registers and drive the whole wire to the port. Each needs its driver moved to the port or a buffer with new wires.
+- Clock-pin slew over 60 ps at TT on 11 of 12,828 pins, worst 71.7 ps, behind the u_ahb shadow gates.
+- Flat timing: the H-tree layer check fails on 0.58 um of clock_east_out on M4 and M5 beyond the pin-access window.
 - The sign-off drop (4.91% and 4.11%) is a fault of the command, which joins each slice's current at one node; `make ir-top` stands in.
-- `make signoff` chains both levels from a clean checkout to GDS, the command at each level and the own scripts. Its stages have been run one by one, never as one command, and no release has been made.
+- `make signoff` chains both levels from a clean checkout to GDS, the command at each level and the own scripts. From a clean checkout it has run as far as the slice's sign-off (run 018); the top's stages have been run one by one. No release has been made.
+- The physical ECO (`make vmac-eco-physical`, larger drivers, split clock leaves and repeaters) routes the whole top anew instead of the nets it touched, and is not part of the flow.
 - LANES = 2 is simulated only: not synthesized, laid out or signed off.
 
 ## Use
