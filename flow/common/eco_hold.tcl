@@ -256,8 +256,14 @@ report_slack "After the ECO"
 # The database is written first, since each swap only narrows a miss, so that the final stage
 # and sign-off can report what is left.
 write_db $::env(RESULTS_DIR)/5_route.odb
+# A first pass (ECO_INTERIM = 1) only warns: a second pass reads its database in a fresh session
+# and judges, since this session's setup figures after the hold rounds are not to be trusted.
 foreach corner $::env(CORNERS) {
   if { [worst_slack -min -corner $corner] < 0 || [worst_slack -max -corner $corner] < 0 } {
-    utl::error FLW 962 "The ECO leaves a hold or setup miss at $corner."
+    if { [info exists ::env(ECO_INTERIM)] && $::env(ECO_INTERIM) == 1 } {
+      utl::warn FLW 966 "This pass reads a hold or setup miss at $corner; the next pass judges it afresh."
+    } else {
+      utl::error FLW 962 "The ECO leaves a hold or setup miss at $corner."
+    }
   }
 }

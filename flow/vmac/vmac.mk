@@ -43,7 +43,7 @@ VMAC_ECO_SWAPS = ECO_SDC=constraints/vmac_func.sdc ECO_HOLD_MARGIN=8 ECO_PORT_HO
   ECO_CLOCK_TCL=flow/vmac/eco_taps.tcl ECO_LATE_CLOCK=588
 vmac-eco:
 	$(vmac_make) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(vmac_make) run RUN_SCRIPT=flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold $(VMAC_ECO_SWAPS) || true
+	$(vmac_make) run RUN_SCRIPT=flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold $(VMAC_ECO_SWAPS) ECO_INTERIM=1
 	$(vmac_make) run RUN_SCRIPT=flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold_2 $(VMAC_ECO_SWAPS)
 
 # Physical ECO on the routed database: larger drivers, split clock leaves and repeaters, with
