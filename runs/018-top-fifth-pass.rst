@@ -36,7 +36,9 @@ Causes and fixes
   read -2.7 ps, and this run's first pass read -1631.7 ps where the second, in a fresh session,
   read -4.6 ps. The cause is not found. ``make vmac-eco`` now runs the swaps twice, each in a
   session of its own, and each hold swap is undone where a path through the cell falls under the
-  setup margin.
+  setup margin. In this run the first pass's miss was let through by ``|| true`` in the recipe;
+  after the run that became ``ECO_INTERIM = 1`` (commit e26c465), under which the first pass only
+  warns and a crash still stops the stage. That recipe has not been run.
 - Skew over both levels. The first sign-off database missed the 100 ps skew by 0.6 ps on one
   register at the end of its leaf (``u_load/slice_data[234]`` at 592.8 ps at SS, against
   ``u_slice_3/pi_q[119]`` at 492.2 ps). The ECO now swaps the leaf buffers of spine registers later
