@@ -83,8 +83,14 @@ foreach step {1 2} {
 set pitch [expr { [[[dict get $upper 1] getBBox] xMin] - [[[dict get $upper 0] getBBox] xMin] }]
 set root [clock_buffer clock_root $centre_x $centre_y $trunk]
 set taps {}
+
+# Set each middle buffer 4 um outward of the column buffer that shares its x
+# Stacked two rows above that column buffer (run 018), its pin's via stack to M6 took the M5 and
+# M6 tracks over the column buffer's input, whose wire then stepped 1.16 um along M4. Moving the
+# middle buffer along its own branch keeps every root-to-tap path the same length.
+set middle_shift [expr { round(4.0 * $dbu) }]
 foreach {side sign} {west -1 east 1} {
-  set middle [clock_buffer clock_${side}_middle [expr { $centre_x + $sign * $pitch / 2 }] [expr { $centre_y + 2 * $row_height }] $root]
+  set middle [clock_buffer clock_${side}_middle [expr { $centre_x + $sign * ($pitch / 2 + $middle_shift) }] [expr { $centre_y + 2 * $row_height }] $root]
   set branch [clock_buffer clock_$side [expr { $centre_x + $sign * $pitch }] $centre_y $middle]
   foreach offset {-1 1} {
     set column_x [expr { $centre_x + $sign * $pitch + $offset * $pitch / 2 }]
