@@ -1,27 +1,9 @@
-# Physical ECO on the routed top: larger drivers, split clock leaves and repeaters, routed
-# incrementally
-#
-# The threshold-voltage swaps of the routed ECO (flow/common/eco_hold.tcl) keep footprints and
-# wires, so they cannot mend a miss whose cause is a weak driver or a long wire. On the routed
-# top of run 016 three such misses were left at sign-off:
-# - data slew at SS over 320 ps on three pins, behind a BUFx2 that the placement's repair left
-#   97 um from its loads and an SDFHx1 driving 41 um;
-# - clock slew at TT over 60 ps on a leaf of 18 registers over 68.6 um behind one balance delay;
-# - in flat timing, setup -4.0 ps from u_seq/ctl_cplx into u_slice_7, where one BUFx5 drives
-#   67.6 fF of wire to three slices and the far slice pin takes most of the path's delay.
-# This stage reads the routed wires' parasitics (eco_extract.tcl), mends each such place at its
-# cause, legalizes only the new and resized cells, and routes the nets they touch. It runs
-# before the swaps, which then see the final wires.
-#
-# Each pass takes the pins from the timer over a limit less a margin, so that the wires that
-# the router lays anew may read a little worse than the old ones.
-#
-# Status: not part of make signoff (make vmac-eco-physical). On run 016's database, read with the
-# slew limit that the constraints now set on every pin, it enlarged 465 drivers, added 229
-# repeaters and split one clock leaf; its detailed route then took the whole top anew (17,853
-# violations at 80% of the first pass, 44 minutes on 4 threads) and was stopped when the machine
-# ran out of memory beside another route (runs/018-top-fifth-pass.rst). Routing only the touched
-# nets is still to be found.
+# Physical ECO on the routed top
+
+# The swaps of flow/common/eco_hold.tcl keep footprints and wires, so slew that comes from a weak
+# driver or a long wire is mended here: larger drivers, repeaters and split clock leaves, with
+# only the new and resized cells legalized and only their nets routed again. Each pass takes the
+# pins over a limit less a margin, since the new wires may read a little worse than the old.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
@@ -37,6 +19,7 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
+set ::db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set max_slew $::env(ECO_MAX_SLEW)
@@ -150,7 +133,7 @@ foreach corner $::env(CORNERS) {
     if { $driver == "" } {
       continue
     }
-    set driver_iterm [$block findITerm [get_full_name $driver]]
+    set driver_iterm [sta::sta_to_db_pin $driver]
     if { $driver_iterm == "NULL" || [[$driver_iterm getNet] getSigType] == "CLOCK" } {
       continue
     }
@@ -181,14 +164,14 @@ foreach corner $::env(CORNERS) {
     }
     replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$master] 0]
     # A repeater at the loads over the limit, driven from the old wire
-    set loads [lmap pin [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"] { get_full_name $pin }]
+    set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"]
     set far {}
     set sum_x 0
     set sum_y 0
     foreach load $loads {
-      if { [worst_load_slew [get_pins $load] $corner] > $target || $load == $name } {
-        lappend far [get_pins $load]
-        lassign [[[$block findITerm $load] getInst] getLocation] x y
+      if { [worst_load_slew $load $corner] > $target || [get_full_name $load] == $name } {
+        lappend far $load
+        lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] x y
         incr sum_x $x
         incr sum_y $y
       }
@@ -198,7 +181,7 @@ foreach corner $::env(CORNERS) {
     set buffer_name eco_slew_[incr repeaters]
     insert_buffer -buffer_cell $::env(ECO_REPEATER) -net [get_nets -of_objects $driver] -load_pins $far \
       -location [list $x $y] -buffer_name $buffer_name -net_name ${buffer_name}_net
-    set buffer [[[[$block findITerm [get_full_name [lindex $far 0]]] getNet] getFirstOutput] getInst]
+    set buffer [[[[sta::sta_to_db_pin [lindex $far 0]] getNet] getFirstOutput] getInst]
     set buffer_name [$buffer getName]
     eco_touch $buffer
     eco_touch $inst
@@ -206,6 +189,107 @@ foreach corner $::env(CORNERS) {
   }
 }
 utl::info FLW 983 "Data slew: $grown drivers enlarged, $repeaters repeaters added."
+
+# 1b. Slew at the output ports
+# A north port's wire runs from its driver in the spine to the mouth of a 5 um channel and then
+# about 110 um up it, and the router laid some of them on M3 (run 018: 752.2 ps at scan_out[25]).
+# Repeaters at most ECO_PORT_SPACING apart, the last at the channel's mouth, keep each piece
+# under the limit on any layer. The port keeps its net and the old driver moves to a new one.
+proc slew_ports { corner limit } {
+  set_max_transition $limit [current_design]
+  set report [sta::redirect_string_begin]
+  report_check_types -max_slew -violators -corner $corner
+  set report [sta::redirect_string_end]
+  set ports {}
+  foreach line [split $report "\n"] {
+    if { [regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name limit_read slew] } {
+      if { [get_ports -quiet $name] != "" && [get_pins -quiet $name] == "" } {
+        dict set ports $name $slew
+      }
+    }
+  }
+  return $ports
+}
+set target [expr { $max_slew - $slew_margin }]
+set spacing [expr { round($::env(ECO_PORT_SPACING) * $dbu) }]
+# The channels' mouths: the lowest edge of the slices above the die's middle
+set die [$block getDieArea]
+set middle [expr { ([$die yMin] + [$die yMax]) / 2 }]
+set mouth_y [$die yMax]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] && [[$inst getBBox] yMin] > $middle } {
+    set mouth_y [expr { min($mouth_y, [[$inst getBBox] yMin]) }]
+  }
+}
+set mouth_y [expr { $mouth_y - round(2.0 * $dbu) }]
+set port_repeaters 0
+set port_nets {}
+foreach corner $::env(CORNERS) {
+  dict for {name slew} [slew_ports $corner $target] {
+    if { [dict exists $port_nets $name] } {
+      continue
+    }
+    set bterm [$block findBTerm $name]
+    if { $bterm == "NULL" || [$bterm getIoType] != "OUTPUT" } {
+      continue
+    }
+    set net [$bterm getNet]
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      utl::warn FLW 975 "Port $name over the slew target has no driving cell."
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found px py
+    if { $py < $mouth_y } {
+      utl::warn FLW 976 "Port $name over the slew target is not on the north edge; left as it is."
+      continue
+    }
+    dict set port_nets $name 1
+    lassign [$driver getAvgXY] found dx dy
+    # The path: along the spine at the driver's height to the port's column, then up to the mouth
+    set horizontal [expr { abs($px - $dx) }]
+    set vertical [expr { max(0, $mouth_y - $dy) }]
+    set length [expr { $horizontal + $vertical }]
+    set count [expr { max(1, int(ceil(double($length) / $spacing))) }]
+    set points {}
+    for { set i 1 } { $i <= $count } { incr i } {
+      set along [expr { double($length) * $i / $count }]
+      if { $along <= $horizontal } {
+        set x [expr { $dx + ($px > $dx ? 1 : -1) * $along }]
+        set y $dy
+      } else {
+        set x $px
+        set y [expr { $dy + ($along - $horizontal) }]
+      }
+      lappend points [list [expr { round($x) }] [expr { round($y) }]]
+    }
+    # Driver -> n1 -> r1 -> n2 -> ... -> rk -> the port's net
+    set driver_inst [$driver getInst]
+    $driver disconnect
+    set upstream [odb::dbNet_create $block eco_port_${port_repeaters}_net]
+    $driver connect $upstream
+    eco_touch $driver_inst
+    set index 0
+    foreach point $points {
+      incr index
+      set repeater [odb::dbInst_create $block [$::db findMaster $::env(ECO_REPEATER)] eco_port_[incr port_repeaters]]
+      [$repeater findITerm A] connect $upstream
+      if { $index < [llength $points] } {
+        set upstream [odb::dbNet_create $block eco_port_${port_repeaters}_net]
+        [$repeater findITerm Y] connect $upstream
+      } else {
+        [$repeater findITerm Y] connect $net
+      }
+      $repeater setLocation [lindex $point 0] [lindex $point 1]
+      $repeater setPlacementStatus PLACED
+      eco_touch $repeater
+    }
+    dict set ::eco_nets [$net getName] 1
+    utl::info FLW 977 [format "Slew %.1f ps at port %s, %s: %d repeaters over %.1f um from %s." $slew $name $corner \
+      [llength $points] [expr { double($length) / $dbu }] [$driver_inst getName]]
+  }
+}
+utl::info FLW 978 "Port slew: [dict size $port_nets] ports, $port_repeaters repeaters."
 
 # 2. Clock slew at the registers: split the leaf, with a copy of its buffer on the same input
 # A larger buffer would shift the leaf's arrival; a copy on the same input keeps it within a
@@ -228,8 +312,8 @@ foreach net_name [dict keys $candidates] {
 utl::info FLW 980 "[dict size $candidates] clock leaves read over [format %.0f $target] ps at some corner, [dict size $leaves] of them at $clock_corner."
 set split 0
 dict for {net_name driver_name} $leaves {
-  set net [$block findNet $net_name]
-  set driver [[$block findITerm $driver_name] getInst]
+  set net [sta::sta_to_db_net [get_nets $net_name]]
+  set driver [[sta::sta_to_db_pin [get_pins $driver_name]] getInst]
   set sinks {}
   foreach iterm [$net getITerms] {
     if { [$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] } {
@@ -249,7 +333,7 @@ dict for {net_name driver_name} $leaves {
   set moved [lrange $sorted $half end]
   set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_eco]
   [$copy findITerm A] connect [[$driver findITerm A] getNet]
-  set leaf [odb::dbNet_create $block ${net_name}_eco]
+  set leaf [odb::dbNet_create $block [$net getName]_eco]
   $leaf setSigType CLOCK
   [$copy findITerm Y] connect $leaf
   set sum_x 0
@@ -264,7 +348,7 @@ dict for {net_name driver_name} $leaves {
   $copy setLocation [expr { $sum_x / [llength $moved] }] [expr { $sum_y / [llength $moved] }]
   $copy setPlacementStatus PLACED
   eco_touch $copy
-  dict set ::eco_nets $net_name 1
+  dict set ::eco_nets [$net getName] 1
   incr split
   utl::info FLW 985 "Clock leaf $net_name split: [llength $moved] of [llength $sinks] registers moved to [$copy getName]."
 }
@@ -300,8 +384,8 @@ if { [llength $slice_pins] > 0 } {
       continue
     }
     lassign $best from to
-    set from_iterm [$block findITerm [get_full_name $from]]
-    set to_iterm [$block findITerm [get_full_name $to]]
+    set from_iterm [sta::sta_to_db_pin $from]
+    set to_iterm [sta::sta_to_db_pin $to]
     if { $from_iterm == "NULL" || $to_iterm == "NULL" } {
       continue
     }
@@ -347,7 +431,50 @@ dict for {name value} $::eco_changed {
   utl::info FLW 990 [format "%s (%s) at %.3f %.3f" $name [[$inst getMaster] getName] [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
 }
 
-# Route the touched nets anew
+# Route the touched nets anew, with the signal nets of their neighbours
+# On a routed database the router takes pin access only for the nets it routes, and stops with
+# DRT-1231 when it rips up an untouched net beside a new cell (run 019: the D pin of a register
+# in the row next to a new clock buffer). Nets of the cells within ECO_NEIGHBOUR_DISTANCE of a
+# changed cell are therefore routed again too, and a net that still stops the router has its
+# wire destroyed and the route runs again.
+set reach [expr { round($::env(ECO_NEIGHBOUR_DISTANCE) * $dbu) }]
+set bin [expr { round(10.0 * $dbu) }]
+set bins {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend bins "[expr { [$box xMin] / $bin }] [expr { [$box yMin] / $bin }]" $inst
+}
+set neighbour_nets 0
+dict for {name value} $::eco_changed {
+  set box [[$block findInst $name] getBBox]
+  set x0 [expr { [$box xMin] - $reach }]
+  set y0 [expr { [$box yMin] - $reach }]
+  set x1 [expr { [$box xMax] + $reach }]
+  set y1 [expr { [$box yMax] + $reach }]
+  for { set bx [expr { $x0 / $bin - 1 }] } { $bx <= $x1 / $bin } { incr bx } {
+    for { set by [expr { $y0 / $bin - 1 }] } { $by <= $y1 / $bin } { incr by } {
+      if { ![dict exists $bins "$bx $by"] } {
+        continue
+      }
+      foreach other [dict get $bins "$bx $by"] {
+        set other_box [$other getBBox]
+        if { [$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1 } {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if { $net != "NULL" && [$net getSigType] == "SIGNAL" && ![dict exists $::eco_nets [$net getName]] } {
+            dict set ::eco_nets [$net getName] 1
+            incr neighbour_nets
+          }
+        }
+      }
+    }
+  }
+}
 foreach name [dict keys $::eco_nets] {
   set net [$block findNet $name]
   set wire [$net getWire]
@@ -355,10 +482,27 @@ foreach name [dict keys $::eco_nets] {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 991 "[dict size $::eco_changed] cells changed, [dict size $::eco_nets] nets to route."
+utl::info FLW 991 "[dict size $::eco_changed] cells changed, [dict size $::eco_nets] nets to route, $neighbour_nets of them beside a changed cell."
 global_route -end_incremental -allow_congestion
 set drc_report $::env(REPORTS_DIR)/5_4_eco_physical_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
+set attempts 0
+while { 1 } {
+  utl::teeStringBegin
+  set failed [catch { detailed_route -output_drc $drc_report -verbose 1 } message]
+  set output [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  if { ![regexp {Pin (\S+) does not have access point} $output -> pin_name] || [incr attempts] > $::env(ECO_ROUTE_ATTEMPTS) } {
+    error $message
+  }
+  set iterm [$block findITerm $pin_name]
+  if { $iterm == "NULL" || [$iterm getNet] == "NULL" || [[$iterm getNet] getWire] == "NULL" } {
+    error $message
+  }
+  odb::dbWire_destroy [[$iterm getNet] getWire]
+  utl::warn FLW 994 "The router found no access to $pin_name; its net's wire is destroyed and the route runs again."
+}
 
 # Fill, supplies, and the routed database in place of the old one
 filler_placement $::env(FILL_CELLS)

@@ -46,14 +46,15 @@ vmac-eco:
 	$(vmac_make) run RUN_SCRIPT=flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold $(VMAC_ECO_SWAPS) ECO_INTERIM=1
 	$(vmac_make) run RUN_SCRIPT=flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold_2 $(VMAC_ECO_SWAPS)
 
-# Physical ECO on the routed database: larger drivers, split clock leaves and repeaters, with
-# their nets routed anew (flow/vmac/eco_physical.tcl), to run ahead of vmac-eco. Not part of
-# make signoff: on run 016's database its detailed route rerouted the whole top and was stopped
-# (runs/018-top-fifth-pass.rst). Margins: data slew 20 ps under the libraries' 320, clock slew
-# 5 ps under sign-off's 60 at TT, and 15 ps of setup on paths into a slice.
+# Physical ECO on the routed database: repeaters on the output ports' wires, larger drivers,
+# split clock leaves and repeaters into the slices, with only the nets they touch routed anew
+# (flow/vmac/eco_physical.tcl), ahead of vmac-eco. Margins: data slew 20 ps under the 320 ps
+# limit, clock slew 5 ps under sign-off's 60 at TT, repeaters on port wires at most 80 um apart.
+# ECO_SLICE_SETUP_MARGIN=0 leaves the repeaters into the slices to paths that miss setup. The
+# nets of cells within 3 um of a changed cell are routed again with the touched ones.
 VMAC_ECO_PHYSICAL = ECO_SDC=constraints/vmac_func.sdc ECO_MAX_SLEW=320 ECO_SLEW_MARGIN=20 \
-  ECO_CLOCK_SLEW=60 ECO_CLOCK_SLEW_MARGIN=5 ECO_CLOCK_CORNER=typical ECO_SLICE_SETUP_MARGIN=15 \
-  ECO_WIRE_DELAY=100 ECO_REPEATER=BUFx8_ASAP7_75t_L
+  ECO_CLOCK_SLEW=60 ECO_CLOCK_SLEW_MARGIN=5 ECO_CLOCK_CORNER=typical ECO_SLICE_SETUP_MARGIN=0 \
+  ECO_WIRE_DELAY=100 ECO_REPEATER=BUFx8_ASAP7_75t_L ECO_PORT_SPACING=80 ECO_NEIGHBOUR_DISTANCE=3 ECO_ROUTE_ATTEMPTS=4
 vmac-eco-physical:
 	$(vmac_make) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(vmac_make) run RUN_SCRIPT=flow/vmac/eco_physical.tcl RUN_LOG_NAME_STEM=5_4_eco_physical \
