@@ -8,9 +8,11 @@
 # A slice's tap is read at its clock pin and a spine tap at its buffer's output, as flat
 # timing reads them (flat timing reads a slice tap at the cells behind the pin, about 1 ps
 # later, the same in every slice). Each round tries one swap to the next slower flavour
-# (SLVT, LVT, RVT) on every column node and tap buffer, and keeps the one that lowers the sum
-# of the spreads at the ECO's corners most; it stops when no swap lowers it. A swap keeps the
-# footprint, pins and wires.
+# (SLVT, LVT, RVT) on every column node and tap buffer, and keeps the one that lowers the
+# largest spread over the ECO's corners most; it stops when no swap lowers it. A swap keeps the
+# footprint, pins and wires. The limit holds at each corner, so the largest spread is the cost:
+# the sum of the spreads kept 13.8 ps at FF against 7.5 ps at SS in run 019, and flat timing,
+# which reads the spread about 1.3 ps wider, then failed it at 15.1 ps.
 
 proc tap_arrivals { corner } {
   sta::worst_slack_cmd max
@@ -38,7 +40,7 @@ proc tap_spread { corner } {
 proc tap_cost { } {
   set cost 0.0
   foreach corner $::env(CORNERS) {
-    set cost [expr { $cost + [tap_spread $corner] }]
+    set cost [expr { max($cost, [tap_spread $corner]) }]
   }
   return $cost
 }
@@ -79,7 +81,7 @@ for { set round 1 } { $round <= 24 } { incr round } {
   }
   replace_cell [get_cells $best] [lindex [get_lib_cells */$best_target] 0]
   set cost $best_cost
-  utl::info FLW 973 [format "Tap round %d: %s to %s, summed spread %.1f ps." $round $best $best_target $cost]
+  utl::info FLW 973 [format "Tap round %d: %s to %s, largest spread %.1f ps." $round $best $best_target $cost]
 }
 foreach corner $::env(CORNERS) {
   puts [format "Taps after the balance, %s: spread %.1f ps" $corner [tap_spread $corner]]
