@@ -96,7 +96,10 @@ foreach corner $::env(CORNERS) {
 # cannot see. Spine registers later than ECO_LATE_CLOCK at SS have the buffer that drives their
 # clock pin swapped to the next faster flavour, which keeps footprint, pins and wires. Run 018
 # missed the 100 ps skew by 0.6 ps on one register at the end of its leaf (u_load/slice_data[234]
-# at 592.8 ps); the limit of 588 ps leaves 4 ps of the target to the routing of the next run.
+# at 592.8 ps), and its leaf buffer went to SLVT. In run 019 the tap balance made the same leaf
+# late again (593.8 ps, skew 101.5 ps) with no faster flavour left, so the swap now goes up the
+# tree to the first buffer or gate that has one. With the earliest slice register near 492 ps,
+# the limit (ECO_LATE_CLOCK) of 580 ps leaves 12 ps of the target to the next run's routing.
 if { [info exists ::env(ECO_LATE_CLOCK)] && $::env(ECO_LATE_CLOCK) != "" } {
   set late_limit [expr { $::env(ECO_LATE_CLOCK) * 1e-12 }]
   set tap_faster { _ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL }
@@ -117,17 +120,37 @@ if { [info exists ::env(ECO_LATE_CLOCK)] && $::env(ECO_LATE_CLOCK) != "" } {
       }
     }
   }
+  # Go up the tree from a driver that is already the fastest flavour or not a buffer or gate
   set late_swaps 0
+  set swapped {}
   dict for {name arrival} $late_buffers {
     set inst [get_cells $name]
-    set cell [get_property $inst ref_name]
-    set target [string map $tap_faster $cell]
-    if { $target == $cell || ![regexp {^BUF} $cell] } {
+    for { set level 0 } { $level < 4 } { incr level } {
+      set cell [get_property $inst ref_name]
+      set target [string map $tap_faster $cell]
+      if { [regexp {^(BUF|ICG)} $cell] && $target != $cell } {
+        break
+      }
+      set input [get_pins -quiet [get_full_name $inst]/[expr { [regexp {^ICG} $cell] ? "CLK" : "A" }]]
+      if { $input == "" } {
+        set inst ""
+        break
+      }
+      set upstream [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction==output"]
+      if { $upstream == "" } {
+        set inst ""
+        break
+      }
+      set inst [get_cells -of_objects $upstream]
+    }
+    if { $inst == "" || $level == 4 || [dict exists $swapped [get_full_name $inst]] } {
+      utl::info FLW 976 "Leaf $name ($arrival ps at SS): no faster driver found."
       continue
     }
+    dict set swapped [get_full_name $inst] 1
     replace_cell $inst [lindex [get_lib_cells */$target] 0]
     incr late_swaps
-    utl::info FLW 974 "Leaf $name ($arrival ps at SS) from $cell to $target."
+    utl::info FLW 974 "Leaf $name ($arrival ps at SS): [get_full_name $inst], $level levels up, from $cell to $target."
   }
   utl::info FLW 975 "[dict size $late_buffers] leaf buffers drive registers later than $::env(ECO_LATE_CLOCK) ps at SS, $late_swaps swapped."
 }

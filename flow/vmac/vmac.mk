@@ -40,7 +40,7 @@ vmac-route:
 # -1631.7 ps where the second pass, reading its database afresh, found -4.6 ps and one endpoint
 # to mend.
 VMAC_ECO_SWAPS = ECO_SDC=constraints/vmac_func.sdc ECO_HOLD_MARGIN=8 ECO_PORT_HOLD_MARGIN=16 ECO_SETUP_MARGIN=5 \
-  ECO_CLOCK_TCL=flow/vmac/eco_taps.tcl ECO_LATE_CLOCK=588
+  ECO_CLOCK_TCL=flow/vmac/eco_taps.tcl ECO_LATE_CLOCK=580
 vmac-eco:
 	$(vmac_make) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(vmac_make) run RUN_SCRIPT=flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold $(VMAC_ECO_SWAPS) ECO_INTERIM=1
