@@ -1,7 +1,7 @@
 Nellore-VMAC integration notes
 ==============================
 
-Nellore-VMAC is delivered as one hard block, ``vmac``, with eight copies of the hardened slice ``vmac_slice`` inside it and the spine as flat logic between them. This note tells you how to place the block, what the chip around it must provide, and what the block assumes. The ports and their behaviour are specified in the Nellore-VMAC interface, and the structure in the Nellore-VMAC plan. The design is not signed off (see the README), and the figures below come from the routed database of run 016 and the slice of run 012.
+Nellore-VMAC is delivered as one hard block, ``vmac``, with eight copies of the hardened slice ``vmac_slice`` inside it and the spine as flat logic between them. This note tells you how to place the block, what the chip around it must provide, and what the block assumes. The ports and their behaviour are specified in the Nellore-VMAC interface, and the structure in the Nellore-VMAC plan. The design is not signed off (see the README), and the figures below come from the routed database of run 019 and the slice of run 012.
 
 Views
 -----
@@ -85,16 +85,16 @@ The drop analysis assumes bumps on a 50 um grid for each rail, the VSS grid offs
      - 012
    * - top drop, limit 2%, own check
      - 1.13% VDD, 1.26% VSS
-     - 016
+     - 019
    * - top drop, sign-off (each slice's current at one node)
      - 4.91% VDD, 4.11% VSS
-     - 016
+     - 019
    * - power of one slice, FIR workload, TT
      - 59.48 mW
      - 012
    * - power of the block, FIR workload, TT
-     - 484.1 mW (slices 475.8 mW)
-     - 016
+     - 484.4 mW (slices 475.8 mW)
+     - 019
 
 Each rail's worst drop lies at a die corner, at the corner of a slice. A bump pitch or pad size other than the one above changes these figures.
 
@@ -112,30 +112,30 @@ Clocks
      - FF
      - Run
    * - ``clk`` mean register latency
-     - 465.5 ps
-     - 361.4 ps
-     - 304.4 ps
-     - 016
+     - 482.3 ps
+     - 374.4 ps
+     - 315.0 ps
+     - 019
    * - ``hclk`` mean register latency
-     - 154.6 ps
-     - 121.2 ps
-     - 102.2 ps
-     - 016
+     - 155.2 ps
+     - 121.7 ps
+     - 102.6 ps
+     - 019
    * - ``clk`` insertion delay (latest register), limit 600 ps
-     - 581.3 ps
+     - 583.0 ps
      -
-     - 377.1 ps
-     - 016
+     - 383.6 ps
+     - 019
    * - ``clk`` skew, limit 100 ps
-     - 101.1 ps (misses the limit)
+     - 90.7 ps
      -
-     - 69.3 ps
-     - 016
+     - 68.5 ps
+     - 019
    * - tap arrival spread, limit 15 ps
-     - 7.6 ps
+     - 9.8 ps
      -
-     - 11.7 ps
-     - 016
+     - 14.3 ps
+     - 019
 
 The latencies are nominal, from the views. Insertion delay, skew and spread are from flat timing with 5% derates. Your clock tree must deliver ``clk`` and ``hclk`` to the pins with the slew of a ``BUFx2_ASAP7_75t_R`` driver, and must clock the core's registers that exchange data with the block at the block's mean register latency after the pin, so that they line up with the registers that the port budgets count from. Balance against the mean latency, not the insertion delay: the port registers hang on the column 0 spine tap and are balanced to within 5% of the period of the mean. If you balance to the pin instead, the port constraints of each corner give the budgets as seen from the pins.
 
@@ -297,35 +297,35 @@ Inside the block every slice port is driven by a flip-flop or lands on one, apar
      - both
      - min 0
      - min 0
-     - margin held by the top's hold repair, 30 ps of uncertainty at the spine registers that capture slice outputs; flat timing reads +18.1 ps at FF at worst (run 016)
+     - margin held by the top's hold repair, 30 ps of uncertainty at the spine registers that capture slice outputs; flat timing reads +19.9 ps at FF at worst (run 019)
 
 The slice side counts from the slice's own mean register arrival and the setup uncertainty of 30 ps comes out of it. The minimum delays are 0 on both sides, so neither level budgets the hold across the boundary. The slice closes its own hold with an 8 ps margin, and the top's hold repair and flat timing hold the margin on the paths between slices and spine, where different H-tree taps and OCV meet. The Nellore-VMAC plan (Slice ports) derives the figure: at FF a slice output must hold for about 171 ps after the edge at the slice clock pin, about 53 ps after the slice's mean register clock.
 
 Flat timing
 -----------
 
-Flat timing across both levels is the second hand-off item: ``make flat-timing`` runs scripts/flat_timing.tcl in OpenSTA on both netlists with each level's SPEF, in each mode at SS and FF. It reports setup and hold, hold on the paths through the slice pins, the spread of the 12 H-tree taps, and insertion delay and skew. Its latest report, on run 016's database:
+Flat timing across both levels is the second hand-off item: ``make flat-timing`` runs scripts/flat_timing.tcl in OpenSTA on both netlists with each level's SPEF, in each mode at SS and FF. It reports setup and hold, hold on the paths through the slice pins, the spread of the 12 H-tree taps, and insertion delay and skew. Its latest report, on run 019's database:
 
 .. code-block:: text
 
-   H-TREE LAYERS PASS
+   H-TREE LAYERS FAIL (1 items)
    Flat timing of vmac, mode func, corner fast
-   PASS  setup WNS 188.8 ps, TNS 0.0 ps
+   PASS  setup WNS 183.0 ps, TNS 0.0 ps
    PASS  hold WNS 4.0 ps, TNS 0.0 ps
-   PASS  boundary hold worst 18.1 ps, 0 endpoints failing (0 slice-to-spine, 0 spine-to-slice, 0 slice-to-slice)
-   PASS  tap arrival spread 11.7 ps over 12 taps (at most 15)
-   PASS  clock clk insertion delay 377.1 ps at 44849 register clock pins (at most 600)
-   PASS  clock clk skew 69.3 ps, arrivals 307.9 to 377.1 ps (at most 100)
+   PASS  boundary hold worst 19.9 ps, 0 endpoints failing (0 slice-to-spine, 0 spine-to-slice, 0 slice-to-slice)
+   PASS  tap arrival spread 14.3 ps over 12 taps (at most 15)
+   PASS  clock clk insertion delay 383.6 ps at 44849 register clock pins (at most 600)
+   PASS  clock clk skew 68.5 ps, arrivals 315.1 to 383.6 ps (at most 100)
 
    Flat timing of vmac, mode func, corner slow
-   FAIL  setup WNS -4.0 ps, TNS -4.0 ps
+   PASS  setup WNS 14.7 ps, TNS 0.0 ps
    PASS  hold WNS 19.0 ps, TNS 0.0 ps
-   PASS  boundary hold worst 43.1 ps, 0 endpoints failing (0 slice-to-spine, 0 spine-to-slice, 0 slice-to-slice)
-   PASS  tap arrival spread 7.6 ps over 12 taps (at most 15)
-   PASS  clock clk insertion delay 581.3 ps at 44849 register clock pins (at most 600)
-   FAIL  clock clk skew 101.1 ps, arrivals 480.2 to 581.3 ps (at most 100)
+   PASS  boundary hold worst 40.3 ps, 0 endpoints failing (0 slice-to-spine, 0 spine-to-slice, 0 slice-to-slice)
+   PASS  tap arrival spread 9.8 ps over 12 taps (at most 15)
+   PASS  clock clk insertion delay 583.0 ps at 44849 register clock pins (at most 600)
+   PASS  clock clk skew 90.7 ps, arrivals 492.3 to 583.0 ps (at most 100)
 
-The shift mode passes at SS and FF. The setup miss is one path from ``u_seq/ctl_cplx`` to a slice's micro-operation register, whose spine driver reaches three slices' pins over 67.6 fF of wire.
+The shift mode passes at SS and FF. The H-tree layer check fails on 0.58 um of ``clock_east_out`` on M4 and M5, where the input of ``clock_column_2`` is reached by a short step below M6. The tree script of a later build moves the middle buffers off the column buffers' x to remove it.
 
 Estimates
 ---------

@@ -204,6 +204,15 @@ Each row is a run that decided something. Timing is at SS for setup and at FF fo
      - 0 after the extra rounds
      - 0 (sampled windows); 24,937 router violations after the first pass, 0 after the seventh
      - 10,340 um2 spine
+   * - 019-top-physical-eco
+     - top
+     - physical ECO on run 018's routed top (26 port repeaters, 4 split clock leaves, 6,172 nets routed again, 0 violations), tap balance by the larger spread, late-leaf swap up the tree, GDS, views, full sign-off (SIGNOFF OPEN, only the lumped drop open); flat timing fails only the H-tree layer check
+     - +6.9 ps
+     - 0
+     - +4.9 ps
+     - 0 after the extra rounds
+     - 0 (sampled windows); 13,986 router violations after the ECO's first pass, 0 after the sixth
+     - 10,346 um2 spine
 
 RTL freeze
 ----------

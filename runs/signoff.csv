@@ -1,18 +1,18 @@
 name,figure,value
 vmac,bench_fir_utilization_pct,95.47
-vmac,cell_area_um2,10340.3
+vmac,cell_area_um2,10346
 vmac,core_area_um2,133543
 vmac,die_area_um2,138722
 vmac,excepted_endpoints,296
 vmac,exceptions,9
-vmac,hold_slack_ns,0.004501
+vmac,hold_slack_ns,0.004925
 vmac,max_delays_ns,12.909
 vmac,period_ns,0.909
-vmac,power_mw,484.4
-vmac,setup_slack_ns,0.011123
+vmac,power_mw,484.407
+vmac,setup_slack_ns,0.006922
 vmac,synth_cells,42192
 vmac,timed_endpoints,58746
-vmac,wire_length_um,1.20413e+06
+vmac,wire_length_um,1.20446e+06
 vmac_slice,bench_fir_utilization_pct,95.47
 vmac_slice,cell_area_um2,4082.66
 vmac_slice,core_area_um2,10306.3

@@ -4,60 +4,58 @@ Nellore-VMAC is the vector multiply-accumulate unit of a baseband DSP core, in t
 
 ![Routed top](runs/vmac_routed.png)
 
-The routed top of run 018 (440.64 x 314.82 um), drawn from its GDS with M5 (magenta), M6 (cyan) and M7 (yellow) only: the slices' M5 straps in the two rows, the spine's buses on M6 across the 97.20 um strip, and the H-tree's trunk on M6 along the strip's centre line with its column branches on M7. The other pictures are in runs/.
+The routed top of run 019 (440.64 x 314.82 um), drawn from its GDS with M5 (magenta), M6 (cyan) and M7 (yellow) only: the slices' M5 straps in the two rows, the spine's buses on M6 across the 97.20 um strip, and the H-tree's trunk on M6 along the strip's centre line with its column branches on M7. The other pictures are in runs/.
 
-The design is **not signed off**. The hardened slice is: its sign-off ends in SIGNOFF PASS, on run 012's database with the current command, and again from a clean checkout of commit f7edc7b, where `make signoff` built the slice from its RTL to GDS and signed it off with the same figures (run 018). The top was built again from its synthesized netlist in run 018, with a 320 ps slew limit on every pin, and routed with 0 violations. Its sign-off run ends in SIGNOFF OPEN: 26 groups pass, among them DRC (288 sampled windows), LVS, gate-level simulation, equivalence, crossings, coverage, mutants, slack, levels and the outline goal, and the three open groups (electrical, clocks, drop) are on the pending list. Every setup and hold check is met at every corner in both modes. Flat timing over both levels closes setup, hold, the hold across the slice boundary, tap spread, insertion delay and skew, and fails only the H-tree layer check on 0.58 um of one tree net. Open: slew at the scan outputs, which the new limit judges for the first time, clock-pin slew on 11 pins at TT, and the sign-off drop, whose solver joins each slice's current at one node (a fault of the command; the project's own drop check stands in). `make signoff` has not yet run to its end as one command.
+The design is **not signed off**. The hardened slice is: its sign-off ends in SIGNOFF PASS, on run 012's database and again from a clean checkout of commit f7edc7b, where `make signoff` built the slice from its RTL to GDS with the same figures (run 018). The top's sign-off on run 019 ends in `SIGNOFF OPEN vmac (not signed off): 28 passed; open: ir`. Every group passes but the drop, among them timing at every corner in both modes, electrical, clocks, DRC (288 sampled windows), LVS, gate-level simulation, equivalence, crossings, coverage and mutants. The drop stays open because the command joins each slice's current at one node (a fault of the command, listed as such); the project's own drop check passes in its place. Flat timing over both levels closes setup, hold, the hold across the slice boundary, tap spread, insertion delay and skew, and fails only the H-tree layer check on 0.58 um of one tree net. The top's database was built stage by stage, and `make signoff` has not yet run to its end as one command.
 
 ## Targets and results
 
-Figures come from the runs in runs/, each record naming its commits. The slice's figures come from run 012 (flow of commit 52a7408, RTL of commit a72a5b4); its sign-off ran again at commit dfab928 and from a clean checkout of commit f7edc7b (run 018), with the same figures. The top's come from run 018 (flow of commits 0c125d3 and f6662a1, netlist of the RTL of commit a72a5b4, slice views of run 012), with its sign-off run at commit 149e1ce. The sign-off figures are in runs/signoff.csv. Every timing figure rests on the typical-only SRAM views and is an estimate, as are power and drop, which take the banks' power from their Liberty alone.
+Figures come from the runs in runs/, each record naming its commits. The slice's figures come from run 012 (flow of commit 52a7408, RTL of commit a72a5b4); its sign-off ran again at commit dfab928 and from a clean checkout of commit f7edc7b (run 018), with the same figures. The top's come from run 019 (run 018's routed database through the physical ECO and the swaps of commits d30d839, 9a2e6a7 and e78e97d; netlist of the RTL of commit a72a5b4, slice views of run 012), with its sign-off run at commit e78e97d. The sign-off figures are in runs/signoff.csv. Every timing figure rests on the typical-only SRAM views and is an estimate, as are power and drop, which take the banks' power from their Liberty alone.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.1 GHz (909 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slice +67.5 ps; top +11.1 ps (sign-off), +16.4 ps (flat) | 012, 018 |
-| Core clock, hold at SS and FF | met, 10 ps uncertainty | slice +8.0 ps at FF; top +20.3 ps at SS, +4.5 ps at FF (sign-off), +12.2 and +4.0 ps (flat) | 012, 018 |
-| Fabric clock | 500 MHz, asynchronous | hclk paths met at every corner in both modes; the crossings group passes | 018 |
-| Scan shift | 100 MHz, shift mode | shift mode met at every corner (setup +532.4 ps, hold +4.5 ps); all 33 chains shift clean in simulation | 018 |
-| Port budgets | operations 320 ps, load/store 455 ps, status 365 ps, AHB-Lite 900 ps | met; port-register skew 32.3 ps (limit 45.5 ps) | 018 |
+| Core clock, setup at SS | 1.1 GHz (909 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slice +67.5 ps; top +6.9 ps (sign-off), +14.7 ps (flat) | 012, 019 |
+| Core clock, hold at SS and FF | met, 10 ps uncertainty | slice +8.0 ps at FF; top +20.0 ps at SS, +4.9 ps at FF (sign-off), +19.0 and +4.0 ps (flat) | 012, 019 |
+| Fabric clock | 500 MHz, asynchronous | hclk paths met at every corner in both modes; the crossings group passes | 019 |
+| Scan shift | 100 MHz, shift mode | shift mode met at every corner (setup +533.2 ps, hold +4.9 ps); all 33 chains shift clean in simulation | 019 |
+| Port budgets | operations 320 ps, load/store 455 ps, status 365 ps, AHB-Lite 900 ps | met; port-register skew 37.1 ps (limit 45.5 ps) | 019 |
 | PERM, accumulator read to write-back | at most 7 cycles | 7 cycles; a dependent PERM issues 7 cycles after the one before | bench `test=permute` |
 | Crossbar operand, bank read to accumulator write | at most 9 cycles | a PERM on the MAC's row issues 10 cycles after a crossbar MAC, the 9-cycle write and one (the bench measures issue spacing) | bench `test=permute` |
 | FIR workload, share of peak | at least 94% | 95.47% (LANES = 4), 96.94% (LANES = 2) | bench `test=fir`, run 017 |
 | Slice utilization | 56% | 57.6% routed | 012 |
-| Outline | slice at most 11,100 um2, top at most 142,000 um2 | 10,749.5 um2 (103.68 um square), 138,722 um2 (440.64 x 314.82 um) | 012, 018 |
-| Channels | at most 10 um | 5.13 to 5.18 um | 018 |
-| H-tree | scripted, on M6 and M7 | 1,033.2 of 1,050.2 um on M6 and M7 and 16.5 um of pin access within 0.6 um of a pin; 0.58 um on M4 and M5 on clock_east_out beyond it, which fails the check | 018 |
-| Tap arrival spread | at most 15 ps | 7.8 ps at SS, 14.2 ps at FF (flat) | 018 |
-| Insertion delay, skew | 600 ps, 100 ps | 586.0 ps, 93.8 ps at SS over both levels' registers (flat) | 018 |
-| Hold, slice-to-spine and spine-to-slice | closed | closed: worst +22.0 ps at FF, 0 endpoints failing (flat); every hold check met (sign-off) | 018 |
-| Hold buffers | under 10% of cell area | 9.13% of the whole design's standard-cell area | 018 |
-| SLVT share | at most 25% of cells | 0.6% of the whole design's cells (1,870 of 310,036) | 018 |
-| Slew, capacitance | 320 ps on every pin, Liberty limits | 10 pins over at SS (scan_out[25] 752.2 ps, seven more scan outputs, two scan enable pins at 326.2 ps), 7 at TT, 8 at FF; capacitance met | 018 |
-| Clock-pin slew | at most 60 ps at TT | 71.7 ps on 11 of 12,828 pins | 018 |
+| Outline | slice at most 11,100 um2, top at most 142,000 um2 | 10,749.5 um2 (103.68 um square), 138,722 um2 (440.64 x 314.82 um) | 012, 019 |
+| Channels | at most 10 um | 5.13 to 5.18 um | 019 |
+| H-tree | scripted, on M6 and M7 | 1,033.2 of 1,050.2 um on M6 and M7 and 16.5 um of pin access within 0.6 um of a pin; 0.58 um on M4 and M5 on clock_east_out beyond it, which fails the check | 019 |
+| Tap arrival spread | at most 15 ps | 9.8 ps at SS, 14.3 ps at FF (flat) | 019 |
+| Insertion delay, skew | 600 ps, 100 ps | 583.0 ps, 90.7 ps at SS over both levels' registers (flat) | 019 |
+| Hold, slice-to-spine and spine-to-slice | closed | closed: worst +19.9 ps at FF, 0 endpoints failing (flat); every hold check met (sign-off) | 019 |
+| Hold buffers | under 10% of cell area | 9.13% of the whole design's standard-cell area | 019 |
+| SLVT share | at most 25% of cells | 0.6% of the whole design's cells (1,875 of 310,067) | 019 |
+| Slew, capacitance | 320 ps on every pin, Liberty limits | met: worst 309.3 ps at SS; capacitance met | 019 |
+| Clock-pin slew | at most 60 ps at TT | 48.7 ps, 0 of 12,828 pins over | 019 |
 | Static drop, slice | 1% of 3% | 0.84% | 012 |
-| Static drop, top | 2% of 3% | own check (`make ir-top`): 1.13% VDD, 1.26% VSS; sign-off's lumped model: 4.91%, 4.11% | 018 |
-| DRC, LVS | clean | pass at both levels (top DRC on 288 sampled windows) | 012, 018 |
+| Static drop, top | 2% of 3% | own check (`make ir-top`): 1.13% VDD, 1.26% VSS; sign-off's lumped model: 4.91%, 4.11% | 019 |
+| DRC, LVS | clean | pass at both levels (top DRC on 288 sampled windows) | 012, 019 |
 | Scan | full scan, chains of at most 2,000 flops | 33 chains (3 in each slice, 8 on clk and 1 on hclk in the spine), longest 1,593 flops; all shift clean in simulation | 012, 018 |
 | Clock gating | gated register groups | 311 integrated clock gates: 200 in the slices, 111 in the spine (62 gates and 49 column copies) | 018 |
-| Power, FIR workload at TT | reported | slice 59.48 mW, unit 484.4 mW (macros from their Liberty) | 012, 018 |
+| Power, FIR workload at TT | reported | slice 59.48 mW, unit 484.4 mW (macros from their Liberty) | 012, 019 |
 | Size, slice | about 21,000 cells | 23,444 synthesized, 29,523 routed | 012 |
-| Size, spine | about 18,000 cells | 42,192 synthesized, 73,852 routed | 018 |
-| Size, unit | about 186,000 cells and 48 macros | 229,744 synthesized, 310,036 routed, 48 macros (doc/plan.rst, Size) | 018 |
+| Size, spine | about 18,000 cells | 42,192 synthesized, 73,883 routed | 019 |
+| Size, unit | about 186,000 cells and 48 macros | 229,744 synthesized, 310,067 routed, 48 macros (doc/plan.rst, Size) | 019 |
 | Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 16 of 16 bench items; top 99.6% and 99.6%, slice 98.3% and 98.6%; top 96.7% and 100%, slice 100% and 90% | 016, 012 |
 
 ## Closed and open
 
-Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (doc/design_review.rst), the reference model, the full RTL with 33 scan chains, the testbench and its sign-off checks at both levels, the LANES = 2 configuration (elaborated and simulated, run 017), the slice from RTL to GDS with a passing sign-off, the top from synthesis to GDS (run 018) with its H-tree on M6 and M7 but for 0.58 um, setup and hold at every corner and in flat timing, the hold on every path across the slice boundary, tap spread, insertion delay and skew over both levels, the drop on both rails by the project's own check, the hand-off views of both levels with their read-back (`make views`, `make views-check`, run 015, and again on run 016's database; not yet written from run 018's), the integration notes with the budgets (doc/integration.rst, with run 016's figures), and the project's own reset, scan shift, lane-count, freeze, target, drop and flat timing checks.
+Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (doc/design_review.rst), the reference model, the full RTL with 33 scan chains, the testbench and its sign-off checks at both levels, the LANES = 2 configuration (elaborated and simulated, run 017), the slice from RTL to GDS with a passing sign-off, the top from synthesis to GDS with every sign-off group passing but the drop (runs 018 and 019), its H-tree on M6 and M7 but for 0.58 um, setup and hold at every corner and in flat timing, the hold on every path across the slice boundary, tap spread, insertion delay and skew over both levels, slew on every pin and clock pin, the drop on both rails by the project's own check, the physical ECO on the routed top with incremental routing (run 019), the hand-off views of both levels with their read-back (`make views`, `make views-check`, run 019), the integration notes with the budgets (doc/integration.rst, run 019), and the project's own reset, scan shift, lane-count, freeze, target, drop and flat timing checks.
 
 RTL freeze is declared at commit a72a5b4 (runs/index.rst). The LANES = 2 change made since leaves the LANES = 4 netlist of the top identical to the frozen RTL's and that of the slice equivalent to it (`make freeze-check`, run 017).
 
-Open, each in signoff/pending with its figure and cause (run 018):
+Open, each in signoff/pending with its figure and cause (run 019):
 
-- Slew over 320 ps on 10 pins at SS: eight scan outputs (worst scan_out[25], 752.2 ps) and the scan enable at two AHB registers (326.2 ps). The constraints limit the ports and the slices' pins since run 018; before, nothing judged them. The spine chains' output inverters sit beside the chains' last registers and drive the whole wire to the port. Each needs its driver moved to the port or a buffer with new wires.
-- Clock-pin slew over 60 ps at TT on 11 of 12,828 pins, worst 71.7 ps, behind the u_ahb shadow gates.
-- Flat timing: the H-tree layer check fails on 0.58 um of clock_east_out on M4 and M5 beyond the pin-access window.
-- The sign-off drop (4.91% and 4.11%) is a fault of the command, which joins each slice's current at one node; `make ir-top` stands in.
-- `make signoff` chains both levels from a clean checkout to GDS, the command at each level and the own scripts. From a clean checkout it has run as far as the slice's sign-off (run 018); the top's stages have been run one by one. No release has been made.
-- The physical ECO (`make vmac-eco-physical`, larger drivers, split clock leaves and repeaters) routes the whole top anew instead of the nets it touched, and is not part of the flow.
+- The sign-off drop (4.91% and 4.11%) is a fault of the command, which joins each slice's current at one node; `make ir-top` stands in (1.13% and 1.26%). It was tried again with sign-off 1.6d in run 019. While this row stands, the top's sign-off ends in SIGNOFF OPEN, not PASS.
+- Flat timing: the H-tree layer check fails on 0.58 um of clock_east_out on M4 and M5, where the middle buffer of the east branch stands over a column buffer and takes the tracks over its input. The tree script now moves the middle buffers 4 um along their branches (commit c4852a9), which has not been routed yet.
+- `make signoff` chains both levels from a clean checkout to GDS, with the swaps, the physical ECO and the swaps again at the top, the command at each level and the own scripts, at fixed thread counts. From a clean checkout it has run as far as the slice's sign-off (run 018); the top's stages of runs 018 and 019 were run one by one, and run 018's database had taken the swaps twice before the physical ECO, where the recipe now runs them once. No release has been made.
+- One mutant survives at the top (`u_permute.stage_valid[2]` stuck at 1, 96.7% of mutants caught). It changes clock enables only: the outputs matched cycle by cycle over every bench run (run 019). No test was added, since sign-off's bench may not look inside the design.
 - LANES = 2 is simulated only: not synthesized, laid out or signed off.
 
 ## Use
