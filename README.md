@@ -66,8 +66,8 @@ Required tools, all installed on the build machine: the `signoff` command (the p
 |---|---|
 | `make test` | model tests, case-file check, lane-count check, four-state reset simulation, the 12 bench runs and the 4 bench runs with LANES = 2 |
 | `make ci` | what CI runs: `make test`, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through global placement with its checks, the scan shift simulation and `signoff run --early` at both levels |
-| `make signoff` | both levels from a clean checkout to GDS with the hold ECO, the slice's hand-off views, `signoff run --record` at each level, and the project's own checks |
-| `make slice-place`, `make vmac-place` | the flow of each level through detailed placement; later stages are `-cts`, `-grt`, `-route`, `-eco`, `-final`, and `slice-views` writes the slice's hand-off views |
+| `make signoff` | both levels from a clean checkout to GDS with the routed ECOs (at the top: swaps, the physical ECO, swaps again), the slice's hand-off views, `signoff run --record` at each level, and the project's own checks |
+| `make slice-place`, `make vmac-place` | the flow of each level through detailed placement; later stages are `-cts`, `-grt`, `-route`, `-eco`, `-final`, with `vmac-eco-physical` between the top's swaps, and `slice-views` writes the slice's hand-off views |
 | `make vmac-cuts`, `make vmac-bumps`, `make vmac-grt-guides`, `make vmac-image-routed` | the top's global-route overflow by column cut; the bump feed points for sign-off's drop analysis (signoff/vmac_bumps.toml); a failed global route's guides handed to the detailed router; the picture of the routed top from its GDS |
 | `make scan-shift-slice`, `make scan-shift-top`, `make targets-slice`, `make targets-top`, `make flat-timing`, `make ir-top` | the project's own checks on the built databases; `make ir-top` reads the top's power from its sign-off run |
 | `make views`, `make views-check` | the top's hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, port SDCs) from `VIEWS_DB` into `VIEWS_OUT` (default build/views/vmac); their read-back and the Liberty views' port timing against the routed netlist's |
