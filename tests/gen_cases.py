@@ -789,6 +789,29 @@ def case_reset_core():
     check_kept(case)
     case.status()
 
+    # Reset while PERM rows are between the slices and the spine's permute levels: rst_n
+    # falls 3 to 13 cycles after the first PERM is offered, within the round trip of a row.
+    # The rows that the cut PERMs write are then written afresh and read back, so a row that
+    # comes back from the spine after the reset and lands in a bank shows as a wrong store.
+    for index, cycles in enumerate((3, 6, 9, 13)):
+        case.say(f"core reset {cycles} cycles into a PERM stream", when_accepted=False)
+        case.random_rows(0, 16, -30000, 30000)
+        case.sync()
+        case.traffic = []
+        case.op("PERM", pattern=index % 3, acc=0, count=7, dst=8)
+        case.op("PERM", pattern=(index + 1) % 3, acc=8, count=7, dst=0)
+        case.op("PERM", pattern=(index + 2) % 3, acc=0, count=7, dst=8)
+        ops = case.traffic
+        case.traffic = None
+        case.emit(CORE_FALL, 3 << 16, cycles * 1000)
+        case.emit(CORE_RISE, 12, 400)
+        cut_by_core_reset(case, ops)
+        first_cycle_after_core_reset(case, 0x22220000 + index)
+        case.random_rows(0, 16, -30000, 30000)
+        case.dump_rows(0, 16, shift=15, addr=232)
+        case.status()
+        case.status_register()
+
     # AHB access while the core is in reset
     case.say("AHB access during core reset", when_accepted=False)
     case.sync()
