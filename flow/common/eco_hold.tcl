@@ -35,6 +35,19 @@ proc report_slack { when } {
 }
 report_slack "Before the ECO"
 
+# A judging pass (ECO_JUDGE = 1) swaps nothing: it reads the database that the swapping passes
+# wrote, in a session of its own, and stops on a hold or setup miss at any corner. The swapping
+# passes' setup figures after their own hold swaps are not to be trusted (see flow/vmac/vmac.mk).
+if { [info exists ::env(ECO_JUDGE)] && $::env(ECO_JUDGE) == 1 } {
+  foreach corner $::env(CORNERS) {
+    if { [worst_slack -min -corner $corner] < 0 || [worst_slack -max -corner $corner] < 0 } {
+      utl::error FLW 967 "The ECO's database misses hold or setup at $corner."
+    }
+  }
+  utl::info FLW 968 "The ECO's database meets hold and setup at every corner."
+  exit 0
+}
+
 # The instances that drive the points of the given paths, in path order, leaving out the
 # cells whose name matches skip
 proc path_drivers { ends skip } {

@@ -38,13 +38,15 @@ vmac-route:
 # session's own setup figures are wrong, for a cause not yet found: run 016's ECO read +10.6 ps
 # where a fresh session read -2.7 ps on the same database, and run 018's first pass read
 # -1631.7 ps where the second pass, reading its database afresh, found -4.6 ps and one endpoint
-# to mend.
+# to mend. Run 020's second pass swapped one cell and then read -1123.6 ps at SS, so it too
+# only warns, and a third session judges without swapping (ECO_JUDGE = 1).
 VMAC_ECO_SWAPS = ECO_SDC=constraints/vmac_func.sdc ECO_HOLD_MARGIN=8 ECO_PORT_HOLD_MARGIN=16 ECO_SETUP_MARGIN=5 \
   ECO_CLOCK_TCL=flow/vmac/eco_taps.tcl ECO_LATE_CLOCK=580
 vmac-eco:
 	$(vmac_make) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(vmac_make) run RUN_SCRIPT=flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold $(VMAC_ECO_SWAPS) ECO_INTERIM=1
-	$(vmac_make) run RUN_SCRIPT=flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold_2 $(VMAC_ECO_SWAPS)
+	$(vmac_make) run RUN_SCRIPT=flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold_2 $(VMAC_ECO_SWAPS) ECO_INTERIM=1
+	$(vmac_make) run RUN_SCRIPT=flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_judge $(VMAC_ECO_SWAPS) ECO_JUDGE=1
 
 # Physical ECO on the routed database: repeaters on the output ports' wires, larger drivers,
 # split clock leaves and repeaters into the slices, with only the nets they touch routed anew
