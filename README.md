@@ -55,7 +55,7 @@ Open, each in signoff/pending with its figure and cause (run 019):
 - The sign-off drop (4.91% and 4.11%) is a fault of the command, which joins each slice's current at one node; `make ir-top` stands in (1.13% and 1.26%). It was tried again with sign-off 1.6d in run 019. While this row stands, the top's sign-off ends in SIGNOFF OPEN, not PASS.
 - Flat timing: the H-tree layer check fails on 0.58 um of clock_east_out on M4 and M5, where the middle buffer of the east branch stands over a column buffer and takes the tracks over its input. The tree script now moves the middle buffers 4 um along their branches (commit c4852a9), which has not been routed yet.
 - `make signoff` chains both levels from a clean checkout to GDS, with the swaps, the physical ECO and the swaps again at the top, the command at each level and the own scripts, at fixed thread counts. From a clean checkout it has run as far as the slice's sign-off (run 018); the top's stages of runs 018 and 019 were run one by one, and run 018's database had taken the swaps twice before the physical ECO, where the recipe now runs them once. No release has been made.
-- One mutant survives at the top (`u_permute.stage_valid[2]` stuck at 1, 96.7% of mutants caught). It changes clock enables only: the outputs matched cycle by cycle over every bench run (run 019). No test was added, since sign-off's bench may not look inside the design.
+- One mutant survives at the top (`u_permute.stage_valid[2]` stuck at 1, 96.7% of mutants caught). It changes clock enables only: the outputs matched cycle by cycle over every bench run (run 019). The reset_core case now also resets the core with PERM rows in the permute stages (commit 748d1a6), which no run did before; the mutant passes it too. No test was added that looks inside the design, since sign-off's bench may not.
 - LANES = 2 is simulated only: not synthesized, laid out or signed off.
 
 ## Use
