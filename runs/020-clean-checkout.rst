@@ -59,17 +59,44 @@ at 748.2 ps, ``scan_out[24]`` at 644.7 ps and ten more over 300 ps at SS), 4 clo
 6,419 nets to route, 6,345 of them beside a changed cell. Its detailed route left 13,246
 violations after the first pass (21 minutes on 12 threads, peak 27.9 GB).
 
-This record is written while the run goes on; the sections below it follow as the stages end.
+The router stopped after its second pass (1,509 violations, 41 minutes) with ``[ERROR DRT-1231]
+Pin u_ahb/u_regs/g_entry\[0\].entry_bits\[42\]$_DFF_P_/D does not have access point``, and
+the ECO's retry loop destroyed that net's wire and ran the route again (``FLW-0994``). The
+second attempt started over at 14,663 violations after its first pass and then read 2,927,
+2,556 and 1,433 after the next three (19, 22, 11 and 8 minutes), where run 019's ECO route had
+gone from 1,419 to 10 in one pass. At 09:10, six hours and a quarter into the session, it was
+still routing.
 
-Sign-off
---------
+Where the run stood
+-------------------
 
-Not reached when this part of the record was written.
+The session's time ran out before the physical ECO's route ended, so the routed ECO of the
+recipe, the final stage, the top's sign-off and the own checks on the final database did not
+run in this session; ``make signoff`` has again not run to its end. What this run decides:
+
+- The slice builds from a clean checkout to SIGNOFF PASS with run 012's figures, and passes
+  the release bars.
+- The top builds from a clean checkout to a routed database with 0 router violations, on
+  which the H-tree keeps to M6 and M7: the fault that failed flat timing in run 019 is gone.
+- The routed ECO's second pass fails ``make signoff`` on a false figure; the recipe now judges
+  in a session that swaps nothing (commit 05a709b), and that session passes on this run's
+  ECO database and fails on a bad input.
+- The physical ECO's incremental route met the DRT-1231 stop again, on another register beside
+  a changed cell, and after the retry it converges far more slowly than in run 019 because the
+  retry runs the router's passes again from the first. It is the longest stage of the top (about 1.5 to 2 hours), and
+  with it ``make signoff`` takes more than the six hours of a session.
+
 
 The project's own checks
 ------------------------
 
-Not reached when this part of the record was written.
+Run beside the flow, in a clone of commit 748d1a6 on this run's build folder, with
+``CHECKS_DIR`` moved aside: ``make reset-x`` (PASS, 10 s), ``make scan-shift-slice`` (PASS, all 3
+chains, 70 s), ``make scan-shift-top`` on the placed top (PASS, all 33 chains: 24 of 1,338 flops
+through the slices, 7 of 1,593, one of 1,586 and one of 91 on hclk, 21 minutes) and
+``make targets-slice`` (TARGETS PASS: utilization 57.6%, SLVT 0.5%, hold buffers 6.75% of the
+cell area, chains of 1,338 flops). The checks on the top's final database (targets-top,
+flat-timing, ir-top) had no database to read.
 
 Release runs
 ------------
@@ -80,4 +107,5 @@ database: ``SIGNOFF PASS vmac_slice: 28 passed; not applicable: lock, frozen, an
 levels, faults``, with the record check passing on all 15 figures and the bench passing all 15
 items, the new reset_core case among them.
 
-Not reached when this part of the record was written.
+The top's release run had no final database to read, and no release was made: there is no
+tag v1.0.
