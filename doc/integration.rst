@@ -304,28 +304,28 @@ The slice side counts from the slice's own mean register arrival and the setup u
 Flat timing
 -----------
 
-Flat timing across both levels is the second hand-off item: ``make flat-timing`` runs scripts/flat_timing.tcl in OpenSTA on both netlists with each level's SPEF, in each mode at SS and FF. It reports setup and hold, hold on the paths through the slice pins, the spread of the 12 H-tree taps, and insertion delay and skew. Its latest report, on run 019's database:
+Flat timing across both levels is the second hand-off item: ``make flat-timing`` runs scripts/flat_timing.tcl in OpenSTA on both netlists with each level's SPEF, in each mode at SS and FF. It reports setup and hold, hold on the paths through the slice pins, the spread of the 12 H-tree taps, and insertion delay and skew. Its latest report, on run 020's final database (routed from a clean checkout, without the physical ECO):
 
 .. code-block:: text
 
-   H-TREE LAYERS FAIL (1 items)
+   H-TREE LAYERS PASS
    Flat timing of vmac, mode func, corner fast
-   PASS  setup WNS 183.0 ps, TNS 0.0 ps
+   PASS  setup WNS 190.1 ps, TNS 0.0 ps
    PASS  hold WNS 4.0 ps, TNS 0.0 ps
-   PASS  boundary hold worst 19.9 ps, 0 endpoints failing (0 slice-to-spine, 0 spine-to-slice, 0 slice-to-slice)
-   PASS  tap arrival spread 14.3 ps over 12 taps (at most 15)
-   PASS  clock clk insertion delay 383.6 ps at 44849 register clock pins (at most 600)
-   PASS  clock clk skew 68.5 ps, arrivals 315.1 to 383.6 ps (at most 100)
+   PASS  boundary hold worst 22.0 ps, 0 endpoints failing (0 slice-to-spine, 0 spine-to-slice, 0 slice-to-slice)
+   PASS  tap arrival spread 12.1 ps over 12 taps (at most 15)
+   PASS  clock clk insertion delay 376.7 ps at 44849 register clock pins (at most 600)
+   PASS  clock clk skew 62.1 ps, arrivals 314.7 to 376.7 ps (at most 100)
 
    Flat timing of vmac, mode func, corner slow
-   PASS  setup WNS 14.7 ps, TNS 0.0 ps
+   PASS  setup WNS 22.6 ps, TNS 0.0 ps
    PASS  hold WNS 19.0 ps, TNS 0.0 ps
-   PASS  boundary hold worst 40.3 ps, 0 endpoints failing (0 slice-to-spine, 0 spine-to-slice, 0 slice-to-slice)
-   PASS  tap arrival spread 9.8 ps over 12 taps (at most 15)
-   PASS  clock clk insertion delay 583.0 ps at 44849 register clock pins (at most 600)
-   PASS  clock clk skew 90.7 ps, arrivals 492.3 to 583.0 ps (at most 100)
+   PASS  boundary hold worst 52.1 ps, 0 endpoints failing (0 slice-to-spine, 0 spine-to-slice, 0 slice-to-slice)
+   PASS  tap arrival spread 12.0 ps over 12 taps (at most 15)
+   PASS  clock clk insertion delay 578.7 ps at 44849 register clock pins (at most 600)
+   PASS  clock clk skew 88.1 ps, arrivals 490.7 to 578.7 ps (at most 100)
 
-The shift mode passes at SS and FF. The H-tree layer check fails on 0.58 um of ``clock_east_out`` on M4 and M5, where the input of ``clock_column_2`` is reached by a short step below M6. The tree script of a later build moves the middle buffers off the column buffers' x to remove it.
+The shift mode passes at SS and FF. On run 019's database the H-tree layer check had failed on 0.58 um of ``clock_east_out``, where the middle buffer stood over a column buffer; the tree script now moves the middle buffers 4 um along their branches. The other figures in this note still come from run 019, the database with the physical ECO.
 
 Estimates
 ---------

@@ -64,27 +64,88 @@ Pin u_ahb/u_regs/g_entry\[0\].entry_bits\[42\]$_DFF_P_/D does not have access po
 the ECO's retry loop destroyed that net's wire and ran the route again (``FLW-0994``). The
 second attempt started over at 14,663 violations after its first pass and then read 2,927,
 2,556 and 1,433 after the next three (19, 22, 11 and 8 minutes), where run 019's ECO route had
-gone from 1,419 to 10 in one pass. At 09:10, six hours and a quarter into the session, it was
-still routing.
+gone from 1,419 to 10 in one pass, and then stayed at 1,416 for two passes. The stage ended
+after 3 h 47 min with ``[ERROR FLW-0992] The ECO's detailed route leaves 1416 violations`` and
+did not write its database. Of the 1,416, 921 are metal spacing, 174 end-of-line keep-out and
+153 shorts, 792 of them on M2 and 276 on M1, almost all in the spine strip between x = 120 and
+320 um and y = 120 and 200 um, where the ECO had routed 6,345 nets again beside its 46 changed
+cells. The retry had run the router's passes again from the first, on a layout whose first
+attempt had already left 1,509 violations. Why the first attempt met DRT-1231 at a register of
+``u_ahb/u_regs`` was not read further.
 
-Where the run stood
--------------------
+``make signoff`` then ran the routed ECO on the database without the physical ECO. Its second
+pass stopped again with ``FLW-0962`` on the in-session figure, and since the recipe names
+``vmac-eco vmac-final`` in one make call, the final stage did not run either. Sign-off found no
+final database and failed every group that reads it, and the own checks on the final database
+(targets-top, flat-timing, ir-top) stopped on the missing file. The run was stopped there, 6 h
+27 min after its start, during ``make scan-shift-slice``.
 
-The session's time ran out before the physical ECO's route ended, so the routed ECO of the
-recipe, the final stage, the top's sign-off and the own checks on the final database did not
-run in this session; ``make signoff`` has again not run to its end. What this run decides:
+Sign-off of the top without the physical ECO
+--------------------------------------------
+
+To read the top as far as it got, the database of the routed ECO (0 router violations, no
+physical ECO) was taken by hand through the final stage (``make vmac-final NUM_CORES=12``) and
+judged by the ECO's judging session, and sign-off ran on it without ``--record``, since the
+database lacks the port repeaters and the split clock leaves that run 019 needed. The final
+stage took 9 minutes. The judging session read hold +25.0 ps and setup +16.3 ps at SS, hold
++4.6 ps and setup +184.9 ps at FF, and passed (``FLW-0968``).
+
+``signoff run signoff/vmac.toml -j 12 --out build/signoff/vmac`` in the project's folder (commit
+14ae7b3, build folder of this run), 35 minutes: ``SIGNOFF FAIL vmac (not signed off): 28 passed; failed:
+electrical; open: ir; not applicable: frozen, antenna, rebuilt, faults``. Its figures: setup
++16.8 ps at SS, hold +4.6 ps at FF, 58,746 timed endpoints, 42,192 synthesized spine cells of
+10,337 um2, 138,720 um2, 1,207,200 um of wire, 484.45 mW on the FIR workload at TT; the record
+check passed all 16 figures against runs/signoff.csv (run 019's), which was not rewritten.
+
+- Passing: lock, size, placement, bench (16 of 16, the new reset_core case among them), design,
+  structure, grid, crossings, coverage, equiv, macros, parasitics, corners, slack (30 of 30,
+  every mode and corner), gatesim, power, lvs, mutants, exceptions, clocks (16 of 16, clock-pin
+  slew among them, without the split leaves), constrained, sdc, rtl, routing, levels, goals, record, and drc (288 of 1,440
+  windows, 35 minutes).
+- Failing: electrical, on one pin: ``slew/func/SS: 1 pins over; worst ahb_rdata[19] 0.3217 ns
+  (at most 0.32)``, and the same in shift. The scan outputs that needed the ECO's repeaters in
+  run 019 pass here.
+- Open: ir, the ``tool:`` row (4.91% on VDD at ``u_slice_7``, 4.11% on VSS at ``u_slice_0``,
+  the same figures as runs 018 and 019, tried again with sign-off 1.6d).
+
+Flat timing (``make flat-timing``) on this final database passes every line in both modes at SS
+and FF, the H-tree layer check among them:
+
+.. code-block:: text
+
+   H-TREE LAYERS PASS
+   Flat timing of vmac, mode func, corner slow
+   PASS  setup WNS 22.6 ps, TNS 0.0 ps
+   PASS  hold WNS 19.0 ps, TNS 0.0 ps
+   PASS  boundary hold worst 52.1 ps, 0 endpoints failing (0 slice-to-spine, 0 spine-to-slice, 0 slice-to-slice)
+   PASS  tap arrival spread 12.0 ps over 12 taps (at most 15)
+   PASS  clock clk insertion delay 578.7 ps at 44849 register clock pins (at most 600)
+   PASS  clock clk skew 88.1 ps, arrivals 490.7 to 578.7 ps (at most 100)
+   Flat timing of vmac, mode func, corner fast
+   PASS  setup WNS 190.1 ps, TNS 0.0 ps
+   PASS  hold WNS 4.0 ps, TNS 0.0 ps
+   PASS  boundary hold worst 22.0 ps, 0 endpoints failing (0 slice-to-spine, 0 spine-to-slice, 0 slice-to-slice)
+   PASS  tap arrival spread 12.1 ps over 12 taps (at most 15)
+   PASS  clock clk insertion delay 376.7 ps at 44849 register clock pins (at most 600)
+   PASS  clock clk skew 62.1 ps, arrivals 314.7 to 376.7 ps (at most 100)
+
+The shift mode passes too (setup +515.0 ps at SS, hold +4.0 ps at FF). ``make targets-top``:
+TARGETS PASS, channels 5.13 to 5.18 um, SLVT 1,858 of 310,001 cells (0.6%), hold buffers 9.12% of
+the standard-cell area (73,817 spine cells of 10,337.2 um2), every chain within 1,800 flops.
+``make ir-top`` on this database and sign-off's power: IR TOP PASS, 1.13% on VDD (7.89 mV) and
+1.26% on VSS (8.80 mV), at most 2%.
+
+What this run decides
+---------------------
 
 - The slice builds from a clean checkout to SIGNOFF PASS with run 012's figures, and passes
   the release bars.
-- The top builds from a clean checkout to a routed database with 0 router violations, on
-  which the H-tree keeps to M6 and M7: the fault that failed flat timing in run 019 is gone.
-- The routed ECO's second pass fails ``make signoff`` on a false figure; the recipe now judges
-  in a session that swaps nothing (commit 05a709b), and that session passes on this run's
-  ECO database and fails on a bad input.
-- The physical ECO's incremental route met the DRT-1231 stop again, on another register beside
-  a changed cell, and after the retry it converges far more slowly than in run 019 because the
-  retry runs the router's passes again from the first. It is the longest stage of the top (about 1.5 to 2 hours), and
-  with it ``make signoff`` takes more than the six hours of a session.
+- The tree script's fix (commit c4852a9) closes the H-tree layer check: flat timing now passes
+  every line, on run 020's final database.
+- ``make signoff`` does not yet reach the end: the physical ECO's incremental route can stall
+  after a DRT-1231 retry, and the routed ECO's second pass stopped on a false figure (fixed in
+  commit 05a709b, not yet run inside the recipe). Without the physical ECO the top misses only
+  one pin's slew by 1.7 ps and the drop row that is the command's fault.
 
 
 The project's own checks
@@ -95,8 +156,8 @@ Run beside the flow, in a clone of commit 748d1a6 on this run's build folder, wi
 chains, 70 s), ``make scan-shift-top`` on the placed top (PASS, all 33 chains: 24 of 1,338 flops
 through the slices, 7 of 1,593, one of 1,586 and one of 91 on hclk, 21 minutes) and
 ``make targets-slice`` (TARGETS PASS: utilization 57.6%, SLVT 0.5%, hold buffers 6.75% of the
-cell area, chains of 1,338 flops). The checks on the top's final database (targets-top,
-flat-timing, ir-top) had no database to read.
+cell area, chains of 1,338 flops). The checks on the top's final database are in the section
+above.
 
 Release runs
 ------------
@@ -107,5 +168,6 @@ database: ``SIGNOFF PASS vmac_slice: 28 passed; not applicable: lock, frozen, an
 levels, faults``, with the record check passing on all 15 figures and the bench passing all 15
 items, the new reset_core case among them.
 
-The top's release run had no final database to read, and no release was made: there is no
-tag v1.0.
+No release run of the top was made: the top does not pass its sign-off (electrical fails on
+one pin, and the drop row is open), so the release bars could not pass, and the session's time
+did not cover a second 25-minute run. No release was made, and there is no tag v1.0.

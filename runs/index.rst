@@ -215,13 +215,13 @@ Each row is a run that decided something. Timing is at SS for setup and at FF fo
      - 10,346 um2 spine
    * - 020-clean-checkout
      - both
-     - ``make signoff`` from a clean checkout of commit 1706f52: slice to GDS and SIGNOFF PASS (figures as run 012, release bars passed); top synthesized, placed, tree, global route (0 overflow), routed (0 violations, 1 h 59 min) with the H-tree on M6 and M7 (check passes), routed ECO (its second pass stopped on a false in-session figure, judged afresh: pass), physical ECO still routing when the session's time ran out
-     - +15.8 ps (ECO judge)
+     - ``make signoff`` from a clean checkout of commit 1706f52: slice to GDS and SIGNOFF PASS (figures as run 012, release bars passed); top synthesized, placed, tree, global route (0 overflow), routed (0 violations, 1 h 59 min) with the H-tree on M6 and M7; the physical ECO's route stopped at 1,416 violations and the routed ECO's second pass on a false in-session figure; final stage and sign-off by hand without the physical ECO (electrical fails on one pin, drop open); flat timing passes every line, the H-tree check among them
+     - +16.8 ps
      - 0
-     - +4.1 ps (ECO judge)
+     - +4.6 ps
      - 0 after the extra rounds
-     - 25,024 router violations after the first pass, 0 after the seventh; physical ECO not ended
-     -
+     - 0 (sampled windows); 25,024 router violations after the first pass, 0 after the seventh
+     - 10,337 um2 spine
 
 RTL freeze
 ----------

@@ -6,7 +6,7 @@ Nellore-VMAC is the vector multiply-accumulate unit of a baseband DSP core, in t
 
 The routed top of run 019 (440.64 x 314.82 um), drawn from its GDS with M5 (magenta), M6 (cyan) and M7 (yellow) only: the slices' M5 straps in the two rows, the spine's buses on M6 across the 97.20 um strip, and the H-tree's trunk on M6 along the strip's centre line with its column branches on M7. The other pictures are in runs/.
 
-The design is **not signed off**. The hardened slice is: its sign-off ends in SIGNOFF PASS, on run 012's database and again from a clean checkout of commit f7edc7b, where `make signoff` built the slice from its RTL to GDS with the same figures (run 018). The top's sign-off on run 019 ends in `SIGNOFF OPEN vmac (not signed off): 28 passed; open: ir`. Every group passes but the drop, among them timing at every corner in both modes, electrical, clocks, DRC (288 sampled windows), LVS, gate-level simulation, equivalence, crossings, coverage and mutants. The drop stays open because the command joins each slice's current at one node (a fault of the command, listed as such); the project's own drop check passes in its place. Flat timing over both levels closes setup, hold, the hold across the slice boundary, tap spread, insertion delay and skew on run 019, and fails only the H-tree layer check on 0.58 um of one tree net; run 020's routed top, built with the tree script's fix, passes that check, but has no final database yet. The top's database of run 019 was built stage by stage. `make signoff` from a clean checkout (run 020, commit 1706f52) took the slice to SIGNOFF PASS and the top to a routed database, and the session's time ran out while the top's physical ECO was still routing: it has not yet run to its end as one command.
+The design is **not signed off**. The hardened slice is: its sign-off ends in SIGNOFF PASS, on run 012's database and again from a clean checkout of commit f7edc7b, where `make signoff` built the slice from its RTL to GDS with the same figures (run 018). The top's sign-off on run 019 ends in `SIGNOFF OPEN vmac (not signed off): 28 passed; open: ir`. Every group passes but the drop, among them timing at every corner in both modes, electrical, clocks, DRC (288 sampled windows), LVS, gate-level simulation, equivalence, crossings, coverage and mutants. The drop stays open because the command joins each slice's current at one node (a fault of the command, listed as such); the project's own drop check passes in its place. Run 020 built both levels with `make signoff` from a clean checkout of commit 1706f52. The slice again ends in SIGNOFF PASS and passes the release bars. The top routed to 0 violations, but the physical ECO's incremental route stopped at 1,416 violations, so the top was finished and signed off by hand without it: `SIGNOFF FAIL vmac (not signed off): 28 passed; failed: electrical; open: ir` (setup +16.8 ps at SS, hold +4.6 ps at FF), with electrical failing on one pin (`ahb_rdata[19]`, 321.7 ps against 320 ps) and the drop open. Flat timing on run 020's final database passes every line, the H-tree layer check (which failed run 019 on 0.58 um) among them. The best top remains run 019's database, which passes electrical. `make signoff` has not yet run to its end as one command.
 
 ## Targets and results
 
@@ -25,7 +25,7 @@ Figures come from the runs in runs/, each record naming its commits. The slice's
 | Slice utilization | 56% | 57.6% routed | 012 |
 | Outline | slice at most 11,100 um2, top at most 142,000 um2 | 10,749.5 um2 (103.68 um square), 138,722 um2 (440.64 x 314.82 um) | 012, 019 |
 | Channels | at most 10 um | 5.13 to 5.18 um | 019 |
-| H-tree | scripted, on M6 and M7 | run 019: 0.58 um on M4 and M5 on clock_east_out beyond pin access, which fails the check; run 020 (routed, before the ECOs): 1,033.5 of 1,048.0 um on M6 and M7 and 14.5 um of pin access, which passes | 019, 020 |
+| H-tree | scripted, on M6 and M7 | run 020: 21 of 21 tree nets on M6 and M7 beyond pin access (1,033.5 of 1,048.0 um routed, before the ECOs; the check passes on the final database); run 019 failed it on 0.58 um | 020 |
 | Tap arrival spread | at most 15 ps | 9.8 ps at SS, 14.3 ps at FF (flat) | 019 |
 | Insertion delay, skew | 600 ps, 100 ps | 583.0 ps, 90.7 ps at SS over both levels' registers (flat) | 019 |
 | Hold, slice-to-spine and spine-to-slice | closed | closed: worst +19.9 ps at FF, 0 endpoints failing (flat); every hold check met (sign-off) | 019 |
@@ -53,8 +53,8 @@ RTL freeze is declared at commit a72a5b4 (runs/index.rst). The LANES = 2 change 
 Open, each in signoff/pending with its figure and cause (run 019):
 
 - The sign-off drop (4.91% and 4.11%) is a fault of the command, which joins each slice's current at one node; `make ir-top` stands in (1.13% and 1.26%). It was tried again with sign-off 1.6d in run 019. While this row stands, the top's sign-off ends in SIGNOFF OPEN, not PASS.
-- Flat timing: the H-tree layer check fails on run 019 on 0.58 um of clock_east_out on M4 and M5, where the middle buffer of the east branch stood over a column buffer and took the tracks over its input. The tree script moves the middle buffers 4 um along their branches (commit c4852a9), and run 020's routed top passes the check, but run 020 has no final database, so flat timing has not run on it.
-- `make signoff` chains both levels from a clean checkout to GDS, with the swaps, the physical ECO and the swaps again at the top, the command at each level and the own scripts, at fixed thread counts. From a clean checkout (run 020) it took the slice to SIGNOFF PASS and the top through detailed routing and the routed ECO; the physical ECO's route met the router's DRT-1231 stop, retried as designed and was still converging when the session's time ran out, about 6 h 15 min after the start. Its routed ECO's second pass had stopped on a false in-session setup figure; the recipe now judges in a session that swaps nothing (commit 05a709b). The run takes more than one session, so the next one must start it first, or resume it from run 020's routed database. No release has been made, and there is no tag v1.0; the slice alone passes the release bars (run 020).
+- Electrical on run 020's top: without the physical ECO, `ahb_rdata[19]` reads 321.7 ps at SS against the 320 ps limit (pending row `vmac:electrical`). Run 019's physical ECO met it. Flat timing, whose H-tree layer check failed run 019, passes every line on run 020 (tree script of commit c4852a9).
+- `make signoff` chains both levels from a clean checkout to GDS, with the swaps, the physical ECO and the swaps again at the top, the command at each level and the own scripts, at fixed thread counts. In run 020 it took the slice to SIGNOFF PASS and the top through detailed routing, and then failed twice: the physical ECO's route met the router's DRT-1231 stop, retried as designed and stalled at 1,416 violations (mostly M1 and M2 spacing in the spine strip), and the routed ECO's second pass stopped on a false in-session setup figure, which kept the final stage from running. The second cause is fixed (commit 05a709b: the swapping passes warn, and a session that swaps nothing judges); the first is not. The run takes more than six hours, longer than a session's safe span. No release has been made, and there is no tag v1.0; the slice alone passes the release bars (run 020).
 - One mutant survives at the top (`u_permute.stage_valid[2]` stuck at 1, 96.7% of mutants caught). It changes clock enables only: the outputs matched cycle by cycle over every bench run (run 019). The reset_core case now also resets the core with PERM rows in the permute stages (commit 748d1a6), which no run did before; the mutant passes it too. No test was added that looks inside the design, since sign-off's bench may not.
 - LANES = 2 is simulated only: not synthesized, laid out or signed off.
 
