@@ -33,6 +33,10 @@ proc report_slack { when } {
     puts [format "%s, %s: hold %.1f ps, setup %.1f ps" $when $corner [worst_slack -min -corner $corner] [worst_slack -max -corner $corner]]
   }
 }
+# 1 where hold or setup misses at the corner
+proc misses { corner } {
+  return [expr { [worst_slack -min -corner $corner] < 0 || [worst_slack -max -corner $corner] < 0 }]
+}
 report_slack "Before the ECO"
 
 # A judging pass (ECO_JUDGE = 1) swaps nothing: it reads the database that the swapping passes
@@ -40,7 +44,7 @@ report_slack "Before the ECO"
 # passes' setup figures after their own hold swaps are not to be trusted (see flow/vmac/vmac.mk).
 if { [info exists ::env(ECO_JUDGE)] && $::env(ECO_JUDGE) == 1 } {
   foreach corner $::env(CORNERS) {
-    if { [worst_slack -min -corner $corner] < 0 || [worst_slack -max -corner $corner] < 0 } {
+    if { [misses $corner] } {
       utl::error FLW 967 "The ECO's database misses hold or setup at $corner."
     }
   }
@@ -269,10 +273,10 @@ report_slack "After the ECO"
 # The database is written first, since each swap only narrows a miss, so that the final stage
 # and sign-off can report what is left.
 write_db $::env(RESULTS_DIR)/5_route.odb
-# A first pass (ECO_INTERIM = 1) only warns: a second pass reads its database in a fresh session
+# A swapping pass with ECO_INTERIM = 1 only warns: a later session reads its database afresh
 # and judges, since this session's setup figures after the hold rounds are not to be trusted.
 foreach corner $::env(CORNERS) {
-  if { [worst_slack -min -corner $corner] < 0 || [worst_slack -max -corner $corner] < 0 } {
+  if { [misses $corner] } {
     if { [info exists ::env(ECO_INTERIM)] && $::env(ECO_INTERIM) == 1 } {
       utl::warn FLW 966 "This pass reads a hold or setup miss at $corner; the next pass judges it afresh."
     } else {
