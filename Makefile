@@ -4,6 +4,9 @@
 
 all: test
 
+# Python for the model tests, case generator and own checks (.ci/run may set it)
+PYTHON ?= python3
+
 include tb/bench.mk
 include model/model.mk
 include flow/flow.mk

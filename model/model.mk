@@ -5,4 +5,4 @@
 # Run the model's own tests
 model-test:
 	@echo "model-test: checking the reference model"
-	python3 -m pytest -q model/test_model.py
+	$(PYTHON) -m pytest -q model/test_model.py

@@ -10,7 +10,7 @@ FREEZE_LEVELS ?= vmac_slice vmac
 .PHONY: freeze-check
 freeze-check:
 	FLOW_HOME=$(FLOW_HOME) FLOW_DONT_USE='$(FLOW_DONT_USE)' \
-	  python3 scripts/check_freeze.py --commit $(FREEZE_COMMIT) $(FREEZE_LEVELS)
+	  $(PYTHON) scripts/check_freeze.py --commit $(FREEZE_COMMIT) $(FREEZE_LEVELS)
 
 # Four-state simulation of the RTL top through both resets
 reset-x:
@@ -18,11 +18,11 @@ reset-x:
 
 # Shift simulation of every chain of the placed slice
 scan-shift-slice:
-	python3 scripts/scan_shift.py vmac_slice $(if $(SCAN_ODB),--odb $(SCAN_ODB))
+	$(PYTHON) scripts/scan_shift.py vmac_slice $(if $(SCAN_ODB),--odb $(SCAN_ODB))
 
 # Shift simulation of every chain of the placed top, through the slice netlist
 scan-shift-top:
-	python3 scripts/scan_shift.py vmac $(if $(SCAN_TOP_ODB),--odb $(SCAN_TOP_ODB)) $(if $(SCAN_ODB),--slice-odb $(SCAN_ODB))
+	$(PYTHON) scripts/scan_shift.py vmac $(if $(SCAN_TOP_ODB),--odb $(SCAN_TOP_ODB)) $(if $(SCAN_ODB),--slice-odb $(SCAN_ODB))
 
 # Static IR drop of the top with each slice's current spread over the stacks that land on its pins
 # Sign-off joins a hardened block's whole current at one node, so this check stands in for the

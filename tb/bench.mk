@@ -13,13 +13,13 @@ BENCH_RUNS := test=fir test=rates test=permute test=reserve test=swap test=reset
 
 # Regenerate the case files from the reference model
 cases:
-	python3 tests/gen_cases.py --out tests/cases
+	$(PYTHON) tests/gen_cases.py --out tests/cases
 
 # Fail when the committed case files are not what the generator writes (the SDC inputs of the
 # flow's own checks beside them are not generated)
 cases-check:
 	rm -rf $(BENCH_DIR)/cases
-	python3 tests/gen_cases.py --out $(BENCH_DIR)/cases
+	$(PYTHON) tests/gen_cases.py --out $(BENCH_DIR)/cases
 	diff -r -q -x "*.sdc" tests/cases $(BENCH_DIR)/cases
 
 $(BENCH_DIR)/Vvmac_tb: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) tb/bench.mk
