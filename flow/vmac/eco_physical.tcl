@@ -511,8 +511,12 @@ check_placement
 set handle [open $drc_report]
 set violations [llength [regexp -all -inline -line {^\s*violation type} [read $handle]]]
 close $handle
-write_db $::env(RESULTS_DIR)/5_route.odb
+# A route with violations is kept apart, and the database before the ECO stays in place for
+# the stages after it (run 020 wrote it over 5_route.odb before stopping, and the later stages
+# took it on).
 if { $violations > 0 } {
-  utl::error FLW 992 "The ECO's detailed route leaves $violations violations ($drc_report)."
+  write_db $::env(RESULTS_DIR)/5_4_eco_physical_failed.odb
+  utl::error FLW 992 "The ECO's detailed route leaves $violations violations ($drc_report); 5_route.odb is left as it was."
 }
+write_db $::env(RESULTS_DIR)/5_route.odb
 utl::info FLW 993 "The ECO's detailed route leaves no violation."
