@@ -304,7 +304,7 @@ The slice side counts from the slice's own mean register arrival and the setup u
 Flat timing
 -----------
 
-Flat timing across both levels is the second hand-off item: ``make flat-timing`` runs scripts/flat_timing.tcl in OpenSTA on both netlists with each level's SPEF, in each mode at SS and FF. It reports setup and hold, hold on the paths through the slice pins, the spread of the 12 H-tree taps, and insertion delay and skew. Its latest report, on run 020's final database (routed from a clean checkout, without the physical ECO):
+Flat timing across both levels is the second hand-off item: ``make flat-timing`` runs scripts/flat_timing.tcl in OpenSTA on both netlists with each level's SPEF, in each mode at SS and FF. It reports setup and hold, hold on the paths through the slice pins, the spread of the 12 H-tree taps, and insertion delay and skew. Its latest report, on run 020's final database (routed from a clean checkout; it holds the physical ECO's unfinished route, see runs/020-clean-checkout.rst):
 
 .. code-block:: text
 

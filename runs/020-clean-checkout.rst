@@ -65,8 +65,8 @@ the ECO's retry loop destroyed that net's wire and ran the route again (``FLW-09
 second attempt started over at 14,663 violations after its first pass and then read 2,927,
 2,556 and 1,433 after the next three (19, 22, 11 and 8 minutes), where run 019's ECO route had
 gone from 1,419 to 10 in one pass, and then stayed at 1,416 for two passes. The stage ended
-after 3 h 47 min with ``[ERROR FLW-0992] The ECO's detailed route leaves 1416 violations`` and
-did not write its database. Of the 1,416, 921 are metal spacing, 174 end-of-line keep-out and
+after 3 h 47 min with ``[ERROR FLW-0992] The ECO's detailed route leaves 1416 violations``,
+after it had written its database over 5_route.odb (see the correction below). Of the 1,416, 921 are metal spacing, 174 end-of-line keep-out and
 153 shorts, 792 of them on M2 and 276 on M1, almost all in the spine strip between x = 120 and
 320 um and y = 120 and 200 um, where the ECO had routed 6,345 nets again beside its 46 changed
 cells. The retry had run the router's passes again from the first, on a layout whose first
@@ -83,10 +83,9 @@ final database and failed every group that reads it, and the own checks on the f
 Sign-off of the top without the physical ECO
 --------------------------------------------
 
-To read the top as far as it got, the database of the routed ECO (0 router violations, no
-physical ECO) was taken by hand through the final stage (``make vmac-final NUM_CORES=12``) and
-judged by the ECO's judging session, and sign-off ran on it without ``--record``, since the
-database lacks the port repeaters and the split clock leaves that run 019 needed. The final
+To read the top as far as it got, the database of the routed ECO was taken by hand through the final stage (``make vmac-final NUM_CORES=12``) and
+judged by the ECO's judging session, and sign-off ran on it without ``--record``. That database
+holds the physical ECO's cells and its unfinished route (correction below). The final
 stage took 9 minutes. The judging session read hold +25.0 ps and setup +16.3 ps at SS, hold
 +4.6 ps and setup +184.9 ps at FF, and passed (``FLW-0968``).
 
@@ -100,11 +99,11 @@ check passed all 16 figures against runs/signoff.csv (run 019's), which was not 
 - Passing: lock, size, placement, bench (16 of 16, the new reset_core case among them), design,
   structure, grid, crossings, coverage, equiv, macros, parasitics, corners, slack (30 of 30,
   every mode and corner), gatesim, power, lvs, mutants, exceptions, clocks (16 of 16, clock-pin
-  slew among them, without the split leaves), constrained, sdc, rtl, routing, levels, goals, record, and drc (288 of 1,440
+  slew among them, with the ECO's split leaves), constrained, sdc, rtl, routing, levels, goals, record, and drc (288 of 1,440
   windows, 35 minutes).
 - Failing: electrical, on one pin: ``slew/func/SS: 1 pins over; worst ahb_rdata[19] 0.3217 ns
-  (at most 0.32)``, and the same in shift. The scan outputs that needed the ECO's repeaters in
-  run 019 pass here.
+  (at most 0.32)``, and the same in shift. The scan outputs pass, on the physical ECO's
+  repeaters, which are in this database (correction below).
 - Open: ir, the ``tool:`` row (4.91% on VDD at ``u_slice_7``, 4.11% on VSS at ``u_slice_0``,
   the same figures as runs 018 and 019, tried again with sign-off 1.6d).
 
@@ -144,8 +143,8 @@ What this run decides
   every line, on run 020's final database.
 - ``make signoff`` does not yet reach the end: the physical ECO's incremental route can stall
   after a DRT-1231 retry, and the routed ECO's second pass stopped on a false figure (fixed in
-  commit 05a709b, not yet run inside the recipe). Without the physical ECO the top misses only
-  one pin's slew by 1.7 ps and the drop row that is the command's fault.
+  commit 05a709b, not yet run inside the recipe). The physical ECO's failed route went on into
+  the final database (correction below), so this run's top is not a clean layout.
 
 
 The project's own checks
@@ -171,3 +170,31 @@ items, the new reset_core case among them.
 No release run of the top was made: the top does not pass its sign-off (electrical fails on
 one pin, and the drop row is open), so the release bars could not pass, and the session's time
 did not cover a second 25-minute run. No release was made, and there is no tag v1.0.
+
+Correction
+----------
+
+The sections above say that the physical ECO wrote no database and that the top was signed off
+without it. Both are wrong. eco_physical.tcl wrote 5_route.odb before it raised FLW-0992, so the
+recipe's next ``vmac-eco`` and the final stage ran on the ECO's database: the final database
+holds ``eco_port_1`` to ``eco_port_25``, the three enlarged drivers and the four split clock
+leaves (read from 6_final.odb and sign-off's layout/final.odb with OpenROAD), and the route that
+the router left with 1,416 violations. Sign-off's routing check read 0 violations and its drc
+check passed on that database; a check_drc of one 20 by 20 um window of the violation area
+(x 220 to 240 um, y 140 to 160 um) on sign-off's final.odb found 12 markers (8 end-of-line
+keep-out, 2 metal spacing, 2 minimum width, one M2 spacing on a clock net inside the window and
+others on its edge), where the router's report lists 97 in that window. Run 020's top is
+therefore not a clean layout, and its sign-off figures, flat timing and drop figures belong to a
+database with the ECO's port repeaters and split leaves and an unfinished route. In particular:
+
+- "The scan outputs that needed the ECO's repeaters in run 019 pass here" and "clock-pin slew
+  without the split leaves": the repeaters and the split leaves were in the database.
+- "Without the physical ECO the top misses only one pin's slew": not shown. Read with
+  OpenROAD on sign-off's SS parasitics of this database, the north output ports slew up to
+  321.7 ps (ahb_rdata[19], BUFx2 port buffer at the spine's north edge, 110 um below its pin),
+  288.8 ps (ahb_rdata[28], BUFx2) and 288.5 ps (ahb_rdata[4], a BUFx16f 80 um inside the spine),
+  and the ECO's own extraction read the scan outputs at up to 748 ps before its repeaters.
+
+Commit 8b390b6 makes the physical ECO write a failed route to 5_4_eco_physical_failed.odb and
+leave 5_route.odb as it was, and drives each north output port from a BUFx8 at the spine's north
+edge before placement's repair, so that the port wires no longer wait for the physical ECO.
