@@ -87,6 +87,11 @@ proc buffer_north_outputs { master_name } {
       $bterm connect $port_net
       [$inst findITerm A] connect $net
       [$inst findITerm Y] connect $port_net
+      # The port's net keeps the port's name: a wire with a port bit's name joins the port in
+      # the written netlist (run 021).
+      set port_name [$net getName]
+      $net rename "${name}_in"
+      $port_net rename $port_name
       set driver $inst
     }
     $driver setLocation $x $y

@@ -5,7 +5,7 @@ VMAC_SLICE_VIEWS ?= $(SLICE_VIEWS)
 VMAC_RESULTS = build/flow/vmac/results/asap7/vmac/base
 vmac_make = $(call flow_make,vmac) VMAC_SLICE_VIEWS=$(VMAC_SLICE_VIEWS)
 
-.PHONY: vmac-synth vmac-floorplan vmac-place vmac-cts vmac-grt vmac-grt-guides vmac-route vmac-eco vmac-eco-physical vmac-final vmac-check vmac-timing vmac-congestion vmac-cuts vmac-image vmac-image-routed vmac-bumps views views-check vmac-clean
+.PHONY: vmac-synth vmac-floorplan vmac-place vmac-cts vmac-grt vmac-grt-guides vmac-route vmac-eco vmac-eco-physical vmac-port-net-names vmac-final vmac-check vmac-timing vmac-congestion vmac-cuts vmac-image vmac-image-routed vmac-bumps views views-check vmac-clean
 
 # Synthesise the spine around the slices, which needs no slice views yet
 vmac-synth:
@@ -61,6 +61,12 @@ vmac-eco-physical:
 	$(vmac_make) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(vmac_make) run RUN_SCRIPT=flow/vmac/eco_physical.tcl RUN_LOG_NAME_STEM=5_4_eco_physical \
 	  CORNERS="slow fast typical" $(VMAC_ECO_PHYSICAL)
+
+# Port nets named again on a database placed before port_buffers.tcl named them right
+# (flow/vmac/port_net_names.tcl); on a newer database it renames nothing and only checks.
+PORT_NAMES_ODB ?= 5_route.odb
+vmac-port-net-names:
+	$(vmac_make) run RUN_SCRIPT=flow/vmac/port_net_names.tcl RUN_LOG_NAME_STEM=5_4_port_net_names PORT_NAMES_ODB=$(PORT_NAMES_ODB)
 
 vmac-final:
 	$(vmac_make) do-finish
