@@ -222,6 +222,15 @@ Each row is a run that decided something. Timing is at SS for setup and at FF fo
      - 0 after the extra rounds
      - 0 (sampled windows); 25,024 router violations after the first pass, 0 after the seventh
      - 10,337 um2 spine
+   * - 021-north-port-drivers
+     - top
+     - top from synthesis with ``make signoff``'s recipe (commit 8b390b6, run 020's slice): BUFx8 drivers at the spine's edge for the north output ports, global route 0 overflow, routed (0 violations, 1 h 27 min); port nets renamed after the scan shift found a name clash (commit 52a5f58); the routed ECO's judging session passed in the recipe; the physical ECO (6 cells, 1,021 nets) met DRT-1231 and was stopped in its retry; without it, final stage and four sign-off groups: electrical and slack pass, clock-pin slew fails on 7 pins (72.0 ps at TT)
+     - +7.1 ps
+     - 0
+     - +6.8 ps
+     - 0 after the extra rounds
+     - not run; 24,830 router violations after the first pass, 0 after the seventh
+     -
 
 RTL freeze
 ----------
