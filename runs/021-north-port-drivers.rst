@@ -75,8 +75,8 @@ again): 6 cells changed and 1,021 nets to route, where run 020 had 46 and 6,419.
 route read 4,773 violations after the first pass and 1,063 after the second, and then stopped
 with ``[ERROR DRT-1231] Pin u_permute/first_select\[6\]$_DFF_P_/D does not have access point``;
 the retry destroyed that net's wire and ran the route again (``FLW-0994``).
-The retry's passes read 5,802 and then 2,093 violations; the run was stopped there
-(1 h 40 min into the stage), so the recipe's later stages did not run on it,
+The retry's passes read 5,802, 2,093 and 2,006 violations; the run was stopped there
+(1 h 48 min into the stage), so the recipe's later stages did not run on it,
 and with commit 8b390b6 the ECO did not write its route over 5_route.odb.
 
 The top without the physical ECO

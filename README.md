@@ -54,7 +54,7 @@ Open, each in signoff/pending with its figure and cause (runs 019 to 021):
 
 - The sign-off drop (4.91% and 4.11%) is a fault of the command, which joins each slice's current at one node; `make ir-top` stands in (1.13% and 1.26%). It was tried again with sign-off 1.6d in run 019. While this row stands, the top's sign-off ends in SIGNOFF OPEN, not PASS.
 - Clock-pin slew on run 021's top without the physical ECO: 7 of 12,828 clock pins of the `u_ahb` shadow-register leaves read up to 72.0 ps at TT against 60 ps (pending row `vmac:clocks`). The physical ECO's leaf split mends them (run 019), but its incremental route stopped on DRT-1231 in runs 020 and 021; the fix belongs in the tree stage, and why its wide-leaf split leaves these over the limit is not yet read. Run 020's electrical miss (`ahb_rdata[19]`, 321.7 ps) is closed before routing by commit 8b390b6: a BUFx8 at the channel's mouth drives each north output port, and electrical passes on run 021 without any port repeater. Flat timing, whose H-tree layer check failed run 019, passes every line on run 020 (tree script of commit c4852a9).
-- `make signoff` chains both levels from a clean checkout to GDS, with the swaps, the physical ECO and the swaps again at the top, the command at each level and the own scripts, at fixed thread counts. In run 020 it took the slice to SIGNOFF PASS and the top through detailed routing, and then failed twice: the physical ECO's route met the router's DRT-1231 stop, retried as designed and stalled at 1,416 violations (mostly M1 and M2 spacing in the spine strip), and the routed ECO's second pass stopped on a false in-session setup figure, which kept the final stage from running. The second cause is fixed (commit 05a709b: the swapping passes warn, and a session that swaps nothing judges; in run 021 the first pass's false -1612.7 ps only warned and the judge passed); the first is not: run 021's physical ECO, with 6 cells and 1,021 nets where run 020's had 46 and 6,419, met DRT-1231 after its second pass too, and its retry was stopped at 2,093 violations. Since commit 8b390b6 a failed ECO route no longer replaces 5_route.odb. The run takes more than six hours, longer than a session's safe span. No release has been made, and there is no tag v1.0; the slice alone passes the release bars (run 020).
+- `make signoff` chains both levels from a clean checkout to GDS, with the swaps, the physical ECO and the swaps again at the top, the command at each level and the own scripts, at fixed thread counts. In run 020 it took the slice to SIGNOFF PASS and the top through detailed routing, and then failed twice: the physical ECO's route met the router's DRT-1231 stop, retried as designed and stalled at 1,416 violations (mostly M1 and M2 spacing in the spine strip), and the routed ECO's second pass stopped on a false in-session setup figure, which kept the final stage from running. The second cause is fixed (commit 05a709b: the swapping passes warn, and a session that swaps nothing judges; in run 021 the first pass's false -1612.7 ps only warned and the judge passed); the first is not: run 021's physical ECO, with 6 cells and 1,021 nets where run 020's had 46 and 6,419, met DRT-1231 after its second pass too, and its retry was stopped at 2,006 violations after its third pass. Since commit 8b390b6 a failed ECO route no longer replaces 5_route.odb. The run takes more than six hours, longer than a session's safe span. No release has been made, and there is no tag v1.0; the slice alone passes the release bars (run 020).
 - One mutant survives at the top (`u_permute.stage_valid[2]` stuck at 1, 96.7% of mutants caught). It changes clock enables only: the outputs matched cycle by cycle over every bench run (run 019). The reset_core case now also resets the core with PERM rows in the permute stages (commit 748d1a6), which no run did before; the mutant passes it too. No test was added that looks inside the design, since sign-off's bench may not.
 - LANES = 2 is simulated only: not synthesized, laid out or signed off.
 
