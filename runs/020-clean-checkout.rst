@@ -45,7 +45,7 @@ database first, so the run went on, but the error fails ``make signoff``. This i
 setup figure after hold swaps that runs 016 and 018 had already found wrong; the second pass
 was meant to judge afresh, but it swaps too. Commit 05a709b makes both swapping passes warn
 only and adds a third session, ``ECO_JUDGE=1``, that reads the database and judges without
-swapping. The judging session, run by hand on the second pass's database
+swapping. The judging session, run outside the recipe on the second pass's database
 with this run's parasitics, read ``Before the ECO, slow: hold 25.2 ps, setup 15.8 ps`` and
 ``fast: hold 4.1 ps, setup 185.1 ps`` and ended with ``[INFO FLW-0968] The ECO's database meets
 hold and setup at every corner``. On the same database with 30 ps more setup uncertainty on
@@ -83,7 +83,7 @@ final database and failed every group that reads it, and the own checks on the f
 Sign-off of the top without the physical ECO
 --------------------------------------------
 
-To read the top as far as it got, the database of the routed ECO was taken by hand through the final stage (``make vmac-final NUM_CORES=12``) and
+To read the top as far as it got, the database of the routed ECO was taken outside the recipe through the final stage (``make vmac-final NUM_CORES=12``) and
 judged by the ECO's judging session, and sign-off ran on it without ``--record``. That database
 holds the physical ECO's cells and its unfinished route (correction below). The final
 stage took 9 minutes. The judging session read hold +25.0 ps and setup +16.3 ps at SS, hold

@@ -215,7 +215,7 @@ Each row is a run that decided something. Timing is at SS for setup and at FF fo
      - 10,346 um2 spine
    * - 020-clean-checkout
      - both
-     - ``make signoff`` from a clean checkout of commit 1706f52: slice to GDS and SIGNOFF PASS (figures as run 012, release bars passed); top synthesized, placed, tree, global route (0 overflow), routed (0 violations, 1 h 59 min) with the H-tree on M6 and M7; the physical ECO's route stopped at 1,416 violations and the routed ECO's second pass on a false in-session figure; final stage and sign-off by hand on the ECO's unfinished route, which the ECO had written before it stopped (electrical fails on one pin, drop open; the record's correction); flat timing passes every line, the H-tree check among them
+     - ``make signoff`` from a clean checkout of commit 1706f52: slice to GDS and SIGNOFF PASS (figures as run 012, release bars passed); top synthesized, placed, tree, global route (0 overflow), routed (0 violations, 1 h 59 min) with the H-tree on M6 and M7; the physical ECO's route stopped at 1,416 violations and the routed ECO's second pass on a false in-session figure; final stage and sign-off outside the recipe on the ECO's unfinished route, which the ECO had written before it stopped (electrical fails on one pin, drop open; the record's correction); flat timing passes every line, the H-tree check among them
      - +16.8 ps
      - 0
      - +4.6 ps

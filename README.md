@@ -6,7 +6,7 @@ Nellore-VMAC is the vector multiply-accumulate unit of a baseband DSP core, in t
 
 The routed top of run 019 (440.64 x 314.82 um), drawn from its GDS with M5 (magenta), M6 (cyan) and M7 (yellow) only: the slices' M5 straps in the two rows, the spine's buses on M6 across the 97.20 um strip, and the H-tree's trunk on M6 along the strip's centre line with its column branches on M7. The other pictures are in runs/.
 
-The design is **not signed off**. The hardened slice is: its sign-off ends in SIGNOFF PASS, on run 012's database and again from a clean checkout of commit f7edc7b, where `make signoff` built the slice from its RTL to GDS with the same figures (run 018). The top's sign-off on run 019 ends in `SIGNOFF OPEN vmac (not signed off): 28 passed; open: ir`. Every group passes but the drop, among them timing at every corner in both modes, electrical, clocks, DRC (288 sampled windows), LVS, gate-level simulation, equivalence, crossings, coverage and mutants. The drop stays open because the command joins each slice's current at one node (a fault of the command, listed as such); the project's own drop check passes in its place. Run 020 built both levels with `make signoff` from a clean checkout of commit 1706f52. The slice again ends in SIGNOFF PASS and passes the release bars. The top routed to 0 violations, but the physical ECO's incremental route stopped at 1,416 violations after writing its database, and the top was finished and signed off by hand on that database (which the run's record first described as one without the ECO; see its correction): `SIGNOFF FAIL vmac (not signed off): 28 passed; failed: electrical; open: ir` (setup +16.8 ps at SS, hold +4.6 ps at FF), with electrical failing on one pin (`ahb_rdata[19]`, 321.7 ps against 320 ps) and the drop open. That top is not a clean layout: a check_drc of one window of it finds router markers that sign-off's routing check did not report. Flat timing on run 020's final database passes every line, the H-tree layer check (which failed run 019 on 0.58 um) among them. Run 021 (commit 8b390b6) built the top again with the recipe, now with a BUFx8 at the spine's edge driving each north output port: routed to 0 violations, and on the database without the physical ECO sign-off's electrical and slack groups pass (setup +7.1 ps at SS, hold +6.8 ps at FF), while clock-pin slew fails on 7 `u_ahb` shadow registers (72.0 ps at TT against 60 ps), which the physical ECO's leaf split mends but whose incremental route met the router's DRT-1231 stop again; the other groups were not run on it. The best top remains run 019's database, which passes every group but the drop. `make signoff` has not yet run to its end as one command.
+The design is **not signed off**. The hardened slice is: its sign-off ends in SIGNOFF PASS, on run 012's database and again from a clean checkout of commit f7edc7b, where `make signoff` built the slice from its RTL to GDS with the same figures (run 018). The top's sign-off on run 019 ends in `SIGNOFF OPEN vmac (not signed off): 28 passed; open: ir`. Every group passes but the drop, among them timing at every corner in both modes, electrical, clocks, DRC (288 sampled windows), LVS, gate-level simulation, equivalence, crossings, coverage and mutants. The drop stays open because the command joins each slice's current at one node (a fault of the command, listed as such); the project's own drop check passes in its place. Run 020 built both levels with `make signoff` from a clean checkout of commit 1706f52. The slice again ends in SIGNOFF PASS and passes the release bars. The top routed to 0 violations, but the physical ECO's incremental route stopped at 1,416 violations after writing its database, and the top was finished and signed off outside the recipe on that database (which the run's record first described as one without the ECO; see its correction): `SIGNOFF FAIL vmac (not signed off): 28 passed; failed: electrical; open: ir` (setup +16.8 ps at SS, hold +4.6 ps at FF), with electrical failing on one pin (`ahb_rdata[19]`, 321.7 ps against 320 ps) and the drop open. That top is not a clean layout: a check_drc of one window of it finds router markers that sign-off's routing check did not report. Flat timing on run 020's final database passes every line, the H-tree layer check (which failed run 019 on 0.58 um) among them. Run 021 (commit 8b390b6) built the top again with the recipe, now with a BUFx8 at the spine's edge driving each north output port: routed to 0 violations, and on the database without the physical ECO sign-off's electrical and slack groups pass (setup +7.1 ps at SS, hold +6.8 ps at FF), while clock-pin slew fails on 7 `u_ahb` shadow registers (72.0 ps at TT against 60 ps), which the physical ECO's leaf split mends but whose incremental route met the router's DRT-1231 stop again; the other groups were not run on it. The best top remains run 019's database, which passes every group but the drop. `make signoff` has not yet run to its end as one command.
 
 ## Targets and results
 
@@ -54,7 +54,7 @@ Open, each in signoff/pending with its figure and cause (runs 019 to 021):
 
 - The sign-off drop (4.91% and 4.11%) is a fault of the command, which joins each slice's current at one node; `make ir-top` stands in (1.13% and 1.26%). It was tried again with sign-off 1.6d in run 019. While this row stands, the top's sign-off ends in SIGNOFF OPEN, not PASS.
 - Clock-pin slew on run 021's top without the physical ECO: 7 of 12,828 clock pins of the `u_ahb` shadow-register leaves read up to 72.0 ps at TT against 60 ps (pending row `vmac:clocks`). The physical ECO's leaf split mends them (run 019), but its incremental route stopped on DRT-1231 in runs 020 and 021; the fix belongs in the tree stage, and why its wide-leaf split leaves these over the limit is not yet read. Run 020's electrical miss (`ahb_rdata[19]`, 321.7 ps) is closed before routing by commit 8b390b6: a BUFx8 at the channel's mouth drives each north output port, and electrical passes on run 021 without any port repeater. Flat timing, whose H-tree layer check failed run 019, passes every line on run 020 (tree script of commit c4852a9).
-- `make signoff` chains both levels from a clean checkout to GDS, with the swaps, the physical ECO and the swaps again at the top, the command at each level and the own scripts, at fixed thread counts. In run 020 it took the slice to SIGNOFF PASS and the top through detailed routing, and then failed twice: the physical ECO's route met the router's DRT-1231 stop, retried as designed and stalled at 1,416 violations (mostly M1 and M2 spacing in the spine strip), and the routed ECO's second pass stopped on a false in-session setup figure, which kept the final stage from running. The second cause is fixed (commit 05a709b: the swapping passes warn, and a session that swaps nothing judges; in run 021 the first pass's false -1612.7 ps only warned and the judge passed); the first is not: run 021's physical ECO, with 6 cells and 1,021 nets where run 020's had 46 and 6,419, met DRT-1231 after its second pass too, and its retry was stopped at 2,006 violations after its third pass. Since commit 8b390b6 a failed ECO route no longer replaces 5_route.odb. The run takes more than six hours, longer than a session's safe span. No release has been made, and there is no tag v1.0; the slice alone passes the release bars (run 020).
+- `make signoff` chains both levels from a clean checkout to GDS, with the swaps, the physical ECO and the swaps again at the top, the command at each level and the own scripts, at fixed thread counts. In run 020 it took the slice to SIGNOFF PASS and the top through detailed routing, and then failed twice: the physical ECO's route met the router's DRT-1231 stop, retried as designed and stalled at 1,416 violations (mostly M1 and M2 spacing in the spine strip), and the routed ECO's second pass stopped on a false in-session setup figure, which kept the final stage from running. The second cause is fixed (commit 05a709b: the swapping passes warn, and a session that swaps nothing judges; in run 021 the first pass's false -1612.7 ps only warned and the judge passed); the first is not: run 021's physical ECO, with 6 cells and 1,021 nets where run 020's had 46 and 6,419, met DRT-1231 after its second pass too, and its retry was stopped at 2,006 violations after its third pass. Since commit 8b390b6 a failed ECO route no longer replaces 5_route.odb. The run takes more than six hours, longer than six hours. No release has been made, and there is no tag v1.0; the slice alone passes the release bars (run 020).
 - One mutant survives at the top (`u_permute.stage_valid[2]` stuck at 1, 96.7% of mutants caught). It changes clock enables only: the outputs matched cycle by cycle over every bench run (run 019). The reset_core case now also resets the core with PERM rows in the permute stages (commit 748d1a6), which no run did before; the mutant passes it too. No test was added that looks inside the design, since sign-off's bench may not.
 - LANES = 2 is simulated only: not synthesized, laid out or signed off.
 
