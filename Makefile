@@ -42,8 +42,10 @@ ci-early: ci-slice-place vmac-synth
 # Full sign-off from a clean checkout
 # The top's stages run at fixed thread counts, since the placer and the routers give the same
 # result only at the same count: synthesis to global route on TOP_CORES, detailed routing and
-# the physical ECO on TOP_ROUTE_CORES (run 018's counts). The routed top takes the swaps, then
-# the physical ECO (flow/vmac/eco_physical.tcl), then the swaps again on its wires, as run 019.
+# the physical ECO on TOP_ROUTE_CORES (run 018's counts). The routed top takes the swaps and
+# goes to the final stage. The physical ECO (vmac-eco-physical) is left out: its incremental
+# route stopped on DRT-1231 and did not converge on retry (runs 020 and 021), and what it
+# mended, port slew and wide clock leaves, is now repaired before routing (runs 021 and 022).
 TOP_CORES ?= 8
 TOP_ROUTE_CORES ?= 12
 # Both levels go to GDS, the slice's hand-off views are written, the command runs on each
@@ -57,8 +59,6 @@ signoff:
 	signoff run signoff/vmac_slice.toml -j $(SIGNOFF_CORES) --record --out build/signoff/vmac_slice || status=1; \
 	$(vmac_make) NUM_CORES=$(TOP_CORES) grt || status=1; \
 	$(vmac_make) NUM_CORES=$(TOP_ROUTE_CORES) route || status=1; \
-	$(MAKE) --no-print-directory vmac-eco || status=1; \
-	$(MAKE) --no-print-directory vmac-eco-physical NUM_CORES=$(TOP_ROUTE_CORES) || status=1; \
 	$(MAKE) --no-print-directory vmac-eco vmac-final || status=1; \
 	signoff run signoff/vmac.toml -j $(SIGNOFF_CORES) --record --out build/signoff/vmac || status=1; \
 	for check in targets-slice targets-top flat-timing ir-top scan-shift-slice scan-shift-top reset-x; do \

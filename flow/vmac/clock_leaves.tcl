@@ -9,6 +9,10 @@
 # builder's dummy loads stay on the first half. Larger leaves are left whole: split at 35 um
 # with no limit on their size, 48 leaves were cut, a copy that drove half of a wide leaf took
 # 61 ps at FF, and its registers ended up to 131 ps after the launching ones.
+# The span is the net's: registers and leaf buffer. Counted over the registers alone, two u_ahb
+# shadow leaves of 11 and 12 registers spread over 35 and 37 um were kept whole, but the tree
+# builder had put their buffer 9 um beyond the group's edge (46 um with it), and after routing
+# their far registers read 57.4 and 72.0 ps of clock slew at TT (run 021).
 proc split_wide_leaves { span_limit max_sinks } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -43,11 +47,17 @@ proc split_wide_leaves { span_limit max_sinks } {
     if { $other > 0 || [llength $sinks] < 4 || [llength $sinks] > $max_sinks } {
       continue
     }
+    # The span counts the leaf buffer too: the net's wire runs from it to the registers
     set xs [lmap sink $sinks { lindex $sink 1 }]
     set ys [lmap sink $sinks { lindex $sink 2 }]
     set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
     set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-    if { $width + $height <= $limit } {
+    lassign [$output getAvgXY] found driver_x driver_y
+    lappend xs $driver_x
+    lappend ys $driver_y
+    set net_width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+    set net_height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+    if { $net_width + $net_height <= $limit } {
       continue
     }
 
