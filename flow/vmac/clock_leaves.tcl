@@ -5,8 +5,9 @@
 # small clock gate is an H-tree whose two leaves took 12 registers over 25 by 21 um each, and
 # routed as chains on M2 and M3 their far registers read 71.5 ps of clock slew at TT against
 # the limit of 60 (run 014, u_ahb shadow words). Each such leaf is cut in two across its
-# longer side, and the second half gets a copy of the leaf buffer at its centre. The tree
-# builder's dummy loads stay on the first half. Larger leaves are left whole: split at 35 um
+# longer side, and the second part gets a copy of the leaf buffer at its centre; a part whose
+# registers still spread over the limit is cut again (split_leaf). The tree builder's dummy
+# loads stay on the first part. Larger leaves are left whole: split at 35 um
 # with no limit on their size, 48 leaves were cut, a copy that drove half of a wide leaf took
 # 61 ps at FF, and its registers ended up to 131 ps after the launching ones.
 # The span is the net's: registers and leaf buffer. Counted over the registers alone, two u_ahb
@@ -61,37 +62,86 @@ proc split_wide_leaves { span_limit max_sinks } {
       continue
     }
 
-    # Cut across the longer side at the median
-    set axis [expr { $width >= $height ? 1 : 2 }]
-    set sorted [lsort -integer -index $axis $sinks]
-    set half [expr { [llength $sorted] / 2 }]
-    set moved [lrange $sorted $half end]
-    set kept [lrange $sorted 0 [expr { $half - 1 }]]
-
-    # Copy the leaf buffer onto the same input and hang the second half on it
-    set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
-    [$copy findITerm A] connect [[$driver findITerm A] getNet]
-    set leaf [odb::dbNet_create $block [$net getName]_split]
-    $leaf setSigType CLOCK
-    [$copy findITerm Y] connect $leaf
-    foreach sink $moved {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $leaf
-    }
-
-    # Place each buffer at the middle of its registers
-    foreach inst [list $driver $copy] group [list $kept $moved] {
-      set sum_x 0
-      set sum_y 0
-      foreach sink $group {
-        incr sum_x [lindex $sink 1]
-        incr sum_y [lindex $sink 2]
-      }
-      $inst setLocation [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
-      $inst setPlacementStatus PLACED
+    # Cut the leaf, and each part again while its registers still spread too far
+    set parts [list [list $driver $sinks]]
+    while { [llength $parts] > 0 } {
+      set parts [lassign $parts part]
+      lassign $part part_driver part_sinks
+      lappend parts {*}[split_leaf $block $part_driver $part_sinks $limit]
     }
     incr split
   }
-  utl::info FLW 738 "Split $split clock leaves of at most $max_sinks registers that spread over more than $span_limit um."
+  utl::info FLW 738 "Split $split clock leaves of at most $max_sinks registers that spread over more than $span_limit um, into $::clock_leaf_copies more leaves."
+}
+
+# Span of a list of {iterm x y} sinks, in database units
+proc sinks_span { sinks } {
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }
+}
+
+# Cut one leaf in two across the longer side of its registers, where the larger part spreads
+# least, and hang the second part on a copy of the leaf buffer on the same input. Each buffer is
+# placed at the middle of its registers. The parts that still spread over the limit are returned
+# as {driver sinks}, to be cut again.
+# Cut at the median, a register 37 um from the other seven of its leaf stayed with three of them,
+# and after routing it read 66.0 ps of clock slew at TT (run 022, u_exp/lsc[32]); at the widest
+# gap it gets a leaf buffer of its own.
+set ::clock_leaf_copies 0
+proc split_leaf { block driver sinks limit } {
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set axis [expr { $width >= $height ? 1 : 2 }]
+  set sorted [lsort -integer -index $axis $sinks]
+  set best_cut 0
+  set best_span 0
+  for { set cut 1 } { $cut < [llength $sorted] } { incr cut } {
+    set span [expr { max([sinks_span [lrange $sorted 0 [expr { $cut - 1 }]]], [sinks_span [lrange $sorted $cut end]]) }]
+    # Ties go to the cut nearest the middle
+    if { $best_cut == 0 || $span < $best_span || ($span == $best_span
+         && abs(2 * $cut - [llength $sorted]) < abs(2 * $best_cut - [llength $sorted])) } {
+      set best_cut $cut
+      set best_span $span
+    }
+  }
+  set kept [lrange $sorted 0 [expr { $best_cut - 1 }]]
+  set moved [lrange $sorted $best_cut end]
+
+  set net [[$driver findITerm Y] getNet]
+  set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
+  if { $copy == "NULL" } {
+    set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split$::clock_leaf_copies]
+  }
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  set leaf [odb::dbNet_create $block [$net getName]_split]
+  if { $leaf == "NULL" } {
+    set leaf [odb::dbNet_create $block [$net getName]_split$::clock_leaf_copies]
+  }
+  $leaf setSigType CLOCK
+  [$copy findITerm Y] connect $leaf
+  foreach sink $moved {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  incr ::clock_leaf_copies
+
+  set parts {}
+  foreach inst [list $driver $copy] group [list $kept $moved] {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    $inst setLocation [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
+    $inst setPlacementStatus PLACED
+    if { [llength $group] >= 2 && [sinks_span $group] > $limit } {
+      lappend parts [list $inst $group]
+    }
+  }
+  return $parts
 }
