@@ -231,6 +231,15 @@ Each row is a run that decided something. Timing is at SS for setup and at FF fo
      - 0 after the extra rounds
      - not run; 24,830 router violations after the first pass, 0 after the seventh
      -
+   * - 022-recipe-clones
+     - both
+     - ``make signoff``'s steps at commit 20ac5cf in two clean clones (the top on run 020's slice, identical to the one built beside it): slice SIGNOFF PASS; top from synthesis, leaves split with their buffer's span (36), global route 0 overflow, routed (0 violations, 1 h 53 min), swaps, final stage without the physical ECO; sign-off: 26 groups pass, drop passes (0.49% and 0.48%), clocks open on one pin (66.0 ps at TT), levels passes once the slice's run is in the folder; own checks pass but flat timing's H-tree layer check (root net 10.66 um off M6 and M7); a third physical ECO attempt met DRT-1231
+     - +10.9 ps
+     - 0
+     - +2.7 ps
+     - 0 after the extra rounds
+     - 0 (sign-off deck); 25,199 router violations after the first pass, 0 after the seventh
+     - 10,346 um2 spine
 
 RTL freeze
 ----------

@@ -1,18 +1,18 @@
 name,figure,value
 vmac,bench_fir_utilization_pct,95.47
-vmac,cell_area_um2,10346
+vmac,cell_area_um2,10346.3
 vmac,core_area_um2,133543
 vmac,die_area_um2,138722
 vmac,excepted_endpoints,296
 vmac,exceptions,9
-vmac,hold_slack_ns,0.004925
+vmac,hold_slack_ns,0.002685
 vmac,max_delays_ns,12.909
 vmac,period_ns,0.909
-vmac,power_mw,484.407
-vmac,setup_slack_ns,0.006922
+vmac,power_mw,8.62794
+vmac,setup_slack_ns,0.010913
 vmac,synth_cells,42192
 vmac,timed_endpoints,58746
-vmac,wire_length_um,1.20446e+06
+vmac,wire_length_um,1.20361e+06
 vmac_slice,bench_fir_utilization_pct,95.47
 vmac_slice,cell_area_um2,4082.66
 vmac_slice,core_area_um2,10306.3
