@@ -162,7 +162,10 @@ The tree-stage fix that follows (commit bddfcd7, flow/vmac/clock_leaves.tcl) cut
 wide leaf where the larger part spreads least and cuts a part again while it spreads over the
 limit. Run on this run's placed database (``make vmac-cts``, 10 minutes), it split 36 leaves again,
 and ``u_exp/lsc[32]`` got a leaf buffer of its own beside it (its leaf net holds that register
-alone, driven from (215.9, 122.3) um). It has not been routed.
+alone, driven from (215.9, 122.3) um). Its global route (``make vmac-grt``, 33 minutes) read 0
+overflow after 12 extra rounds, 95 slew violations mended with 109 buffers, 7 hold buffers and a
+worst setup slack of +7.8 ps by the stage's own estimate (this run: +8.0 ps). It has not been
+routed in detail or signed off.
 
 What this run decides
 ---------------------
