@@ -49,16 +49,8 @@ proc split_wide_leaves { span_limit max_sinks } {
       continue
     }
     # The span counts the leaf buffer too: the net's wire runs from it to the registers
-    set xs [lmap sink $sinks { lindex $sink 1 }]
-    set ys [lmap sink $sinks { lindex $sink 2 }]
-    set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
-    set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
     lassign [$output getAvgXY] found driver_x driver_y
-    lappend xs $driver_x
-    lappend ys $driver_y
-    set net_width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
-    set net_height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-    if { $net_width + $net_height <= $limit } {
+    if { [sinks_span [concat $sinks [list [list $output $driver_x $driver_y]]]] <= $limit } {
       continue
     }
 
@@ -86,8 +78,8 @@ proc sinks_span { sinks } {
 # placed at the middle of its registers. The parts that still spread over the limit are returned
 # as {driver sinks}, to be cut again.
 # Cut at the median, a register 37 um from the other seven of its leaf stayed with three of them,
-# and after routing it read 66.0 ps of clock slew at TT (run 022, u_exp/lsc[32]); at the widest
-# gap it gets a leaf buffer of its own.
+# and after routing it read 66.0 ps of clock slew at TT (run 022, u_exp/lsc[32]); cut where the
+# larger part spreads least, it gets a leaf buffer of its own.
 set ::clock_leaf_copies 0
 proc split_leaf { block driver sinks limit } {
   set xs [lmap sink $sinks { lindex $sink 1 }]
@@ -111,15 +103,18 @@ proc split_leaf { block driver sinks limit } {
   set moved [lrange $sorted $best_cut end]
 
   set net [[$driver findITerm Y] getNet]
-  set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
-  if { $copy == "NULL" } {
-    set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split$::clock_leaf_copies]
+  # A part cut again keeps its buffer, whose first copy already took the plain name
+  set copy_name [$driver getName]_split
+  if { [$block findInst $copy_name] != "NULL" } {
+    append copy_name $::clock_leaf_copies
   }
+  set leaf_name [$net getName]_split
+  if { [$block findNet $leaf_name] != "NULL" } {
+    append leaf_name $::clock_leaf_copies
+  }
+  set copy [odb::dbInst_create $block [$driver getMaster] $copy_name]
   [$copy findITerm A] connect [[$driver findITerm A] getNet]
-  set leaf [odb::dbNet_create $block [$net getName]_split]
-  if { $leaf == "NULL" } {
-    set leaf [odb::dbNet_create $block [$net getName]_split$::clock_leaf_copies]
-  }
+  set leaf [odb::dbNet_create $block $leaf_name]
   $leaf setSigType CLOCK
   [$copy findITerm Y] connect $leaf
   foreach sink $moved {
