@@ -165,7 +165,9 @@ and ``u_exp/lsc[32]`` got a leaf buffer of its own beside it (its leaf net holds
 alone, driven from (215.9, 122.3) um). Its global route (``make vmac-grt``, 33 minutes) read 0
 overflow after 12 extra rounds, 95 slew violations mended with 109 buffers, 7 hold buffers and a
 worst setup slack of +7.8 ps by the stage's own estimate (this run: +8.0 ps). It has not been
-routed in detail or signed off.
+routed in detail or signed off. Commit aa58aec tidies that procedure without changing what it does: on
+the same placement its tree database has the same SHA-1 (4_1_cts.odb ``3c54f901``). No part was
+cut twice on that placement, so the naming of a second copy has not run.
 
 What this run decides
 ---------------------
