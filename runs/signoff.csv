@@ -1,18 +1,18 @@
 name,figure,value
 vmac,bench_fir_utilization_pct,95.47
-vmac,cell_area_um2,10346.3
+vmac,cell_area_um2,10327.4
 vmac,core_area_um2,133543
 vmac,die_area_um2,138722
 vmac,excepted_endpoints,296
 vmac,exceptions,9
-vmac,hold_slack_ns,0.002685
+vmac,hold_slack_ns,0.004286
 vmac,max_delays_ns,12.909
 vmac,period_ns,0.909
-vmac,power_mw,8.62794
-vmac,setup_slack_ns,0.010913
+vmac,power_mw,484.352
+vmac,setup_slack_ns,0.005095
 vmac,synth_cells,42192
 vmac,timed_endpoints,58746
-vmac,wire_length_um,1.20361e+06
+vmac,wire_length_um,1.20039e+06
 vmac_slice,bench_fir_utilization_pct,95.47
 vmac_slice,cell_area_um2,4082.66
 vmac_slice,core_area_um2,10306.3
