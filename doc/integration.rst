@@ -85,16 +85,16 @@ The drop analysis assumes bumps on a 50 um grid for each rail, the VSS grid offs
      - 012
    * - top drop, limit 2%, own check
      - 1.13% VDD, 1.26% VSS
-     - 022
-   * - top drop, sign-off (slices' current spread over 450 and 432 points)
-     - 0.49% VDD, 0.48% VSS
-     - 022
+     - 023
+   * - top drop, sign-off (each slice's current at one node in its middle)
+     - 4.91% VDD, 4.11% VSS
+     - 023
    * - power of one slice, FIR workload, TT
      - 59.48 mW
      - 012
    * - power of the block, FIR workload, TT
-     - 484.4 mW (spine 8.63 mW, slices 475.8 mW)
-     - 022
+     - 484.4 mW (spine 8.55 mW, slices 475.8 mW)
+     - 023
 
 Each rail's worst drop lies at a die corner, at the corner of a slice. A bump pitch or pad size other than the one above changes these figures.
 
@@ -122,20 +122,20 @@ Clocks
      - 102.6 ps
      - 019
    * - ``clk`` insertion delay (latest register), limit 600 ps
-     - 575.5 ps
+     - 573.4 ps
      -
-     - 381.7 ps
-     - 022
+     - 375.1 ps
+     - 023
    * - ``clk`` skew, limit 100 ps
-     - 90.5 ps
+     - 84.0 ps
      -
-     - 67.0 ps
-     - 022
+     - 60.6 ps
+     - 023
    * - tap arrival spread, limit 15 ps
-     - 7.8 ps
+     - 14.9 ps
      -
-     - 8.2 ps
-     - 022
+     - 16.3 ps (over the limit)
+     - 023
 
 The latencies are nominal, from the views. Insertion delay, skew and spread are from flat timing with 5% derates. Your clock tree must deliver ``clk`` and ``hclk`` to the pins with the slew of a ``BUFx2_ASAP7_75t_R`` driver, and must clock the core's registers that exchange data with the block at the block's mean register latency after the pin, so that they line up with the registers that the port budgets count from. Balance against the mean latency, not the insertion delay: the port registers hang on the column 0 spine tap and are balanced to within 5% of the period of the mean. If you balance to the pin instead, the port constraints of each corner give the budgets as seen from the pins.
 
@@ -304,28 +304,28 @@ The slice side counts from the slice's own mean register arrival and the setup u
 Flat timing
 -----------
 
-Flat timing across both levels is the second hand-off item: ``make flat-timing`` runs scripts/flat_timing.tcl in OpenSTA on both netlists with each level's SPEF, in each mode at SS and FF. It reports setup and hold, hold on the paths through the slice pins, the spread of the 12 H-tree taps, and insertion delay and skew. Its latest report, on run 022's final database (runs/022-recipe-clones.rst), fails on the H-tree layer check alone:
+Flat timing across both levels is the second hand-off item: ``make flat-timing`` runs scripts/flat_timing.tcl in OpenSTA on both netlists with each level's SPEF, in each mode at SS and FF. It reports setup and hold, hold on the paths through the slice pins, the spread of the 12 H-tree taps, and insertion delay and skew. Its latest report, on run 023's final database (runs/023-make-signoff.rst), fails one line, the tap spread at FF:
 
 .. code-block:: text
 
-   FAIL  clock_root_out has 10.66 um off M6 and M7 (M2 2.74, M3 1.57, M4 6.12, M5 0.24)
-   H-TREE LAYERS FAIL (1 items)
+   21 of 21 H-tree nets keep to M6 and M7 beyond pin access
+   H-TREE LAYERS PASS
    Flat timing of vmac, mode func, corner slow
-   PASS  setup WNS 11.4 ps, TNS 0.0 ps
+   PASS  setup WNS 5.1 ps, TNS 0.0 ps
    PASS  hold WNS 19.0 ps, TNS 0.0 ps
-   PASS  boundary hold worst 57.4 ps, 0 endpoints failing (0 slice-to-spine, 0 spine-to-slice, 0 slice-to-slice)
-   PASS  tap arrival spread 7.8 ps over 12 taps (at most 15)
-   PASS  clock clk insertion delay 575.5 ps at 44849 register clock pins (at most 600)
-   PASS  clock clk skew 90.5 ps, arrivals 485.0 to 575.5 ps (at most 100)
+   PASS  boundary hold worst 60.4 ps, 0 endpoints failing (0 slice-to-spine, 0 spine-to-slice, 0 slice-to-slice)
+   PASS  tap arrival spread 14.9 ps over 12 taps (at most 15)
+   PASS  clock clk insertion delay 573.4 ps at 44849 register clock pins (at most 600)
+   PASS  clock clk skew 84.0 ps, arrivals 489.4 to 573.4 ps (at most 100)
    Flat timing of vmac, mode func, corner fast
-   PASS  setup WNS 184.7 ps, TNS 0.0 ps
-   PASS  hold WNS 2.7 ps, TNS 0.0 ps
-   PASS  boundary hold worst 24.1 ps, 0 endpoints failing (0 slice-to-spine, 0 spine-to-slice, 0 slice-to-slice)
-   PASS  tap arrival spread 8.2 ps over 12 taps (at most 15)
-   PASS  clock clk insertion delay 381.7 ps at 44849 register clock pins (at most 600)
-   PASS  clock clk skew 67.0 ps, arrivals 314.7 to 381.7 ps (at most 100)
+   PASS  setup WNS 190.9 ps, TNS 0.0 ps
+   PASS  hold WNS 1.5 ps, TNS 0.0 ps
+   PASS  boundary hold worst 27.6 ps, 0 endpoints failing (0 slice-to-spine, 0 spine-to-slice, 0 slice-to-slice)
+   FAIL  tap arrival spread 16.3 ps over 12 taps (at most 15)
+   PASS  clock clk insertion delay 375.1 ps at 44849 register clock pins (at most 600)
+   PASS  clock clk skew 60.6 ps, arrivals 314.5 to 375.1 ps (at most 100)
 
-The shift mode passes at SS and FF. On run 019's database the H-tree layer check had failed on 0.58 um of ``clock_east_out``, where the middle buffer stood over a column buffer; the tree script now moves the middle buffers 4 um along their branches. The root net's guides give each of its pins' gcells a stack from M1 to M7, and run 022's route used it for 10.66 um; run 020's route had kept that net within pin access. Figures in this note that name run 019 come from the database with the physical ECO.
+The shift mode passes at SS and fails the same tap spread at FF. On run 019's database the H-tree layer check had failed on 0.58 um of ``clock_east_out``, where the middle buffer stood over a column buffer; the tree script now moves the middle buffers 4 um along their branches. In run 022 the root net left M6 and M7 for 10.66 um inside its pins' guide stacks; run 023's route kept every tree net on M6 and M7 beyond pin access. The routed ECO's tap balance stopped in run 023 where the spine taps of columns 2 and 3 tied at the early end at FF.
 
 Estimates
 ---------

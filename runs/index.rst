@@ -240,6 +240,15 @@ Each row is a run that decided something. Timing is at SS for setup and at FF fo
      - 0 after the extra rounds
      - 0 (sign-off deck); 25,199 router violations after the first pass, 0 after the seventh
      - 10,346 um2 spine
+   * - 023-make-signoff
+     - both
+     - one ``make signoff`` from a clean checkout of commit 11f8eaf (4 h 38 min): slice SIGNOFF PASS (and its release run); top from synthesis, global route 0 overflow, routed (0 violations, 1 h 21 min), swaps, final stage; sign-off: every group passes but the drop, which reads 4.91% and 4.11% with each slice's current at one node (tool row vmac:ir back; run 022's pass had no slice current) and clocks on a stale pending row; clock-pin slew closed (worst 41.1 ps), H-tree layers pass; own checks pass but flat timing's tap spread at FF (16.3 ps); release runs at commit 800236b: slice SIGNOFF PASS (29 passed), top SIGNOFF FAIL on ir alone (29 passed), release 1.0 (tag v1.0)
+     - +5.1 ps
+     - 0
+     - +4.3 ps
+     - 0 after the extra rounds
+     - 0 (sign-off deck); 17,448 router violations after the first pass, 0 after the ninth
+     - 10,327 um2 spine
 
 RTL freeze
 ----------
