@@ -13,6 +13,11 @@
 # footprint, pins and wires. The limit holds at each corner, so the largest spread is the cost:
 # the sum of the spreads kept 13.8 ps at FF against 7.5 ps at SS in run 019, and flat timing,
 # which reads the spread about 1.3 ps wider, then failed it at 15.1 ps.
+# Where two taps tie at an end, no single swap lowers the largest spread: in run 023 the spine
+# taps of columns 2 and 3 both arrived 7 ps before their slices' taps at FF, the balance
+# stopped at 15.1 ps after three rounds, and flat timing read 16.3 ps. A swap that leaves the
+# largest spread as it is but lowers the taps' variance (summed over the corners) by at least
+# 1 ps2 is then taken too, so that the next round can move the other tap of the tie.
 
 proc tap_arrivals { corner } {
   sta::worst_slack_cmd max
@@ -37,12 +42,29 @@ proc tap_spread { corner } {
   return [expr { [tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times] }]
 }
 
+# The cost: the largest spread over the corners, and the sum over the corners of the taps'
+# variance about their mean
 proc tap_cost { } {
-  set cost 0.0
+  set spread 0.0
+  set variance 0.0
   foreach corner $::env(CORNERS) {
-    set cost [expr { max($cost, [tap_spread $corner]) }]
+    set spread [expr { max($spread, [tap_spread $corner]) }]
+    set times [dict values [tap_arrivals $corner]]
+    set mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+    foreach time $times {
+      set variance [expr { $variance + ($time - $mean) ** 2 / [llength $times] }]
+    }
   }
-  return $cost
+  return [list $spread $variance]
+}
+
+# A trial is better when it lowers the largest spread by more than 0.2 ps, or keeps it and
+# lowers the variance by at least 1 ps2
+proc tap_better { trial best } {
+  lassign $trial trial_spread trial_variance
+  lassign $best best_spread best_variance
+  return [expr { $trial_spread < $best_spread - 0.2 || \
+    ($trial_spread <= $best_spread && $trial_variance < $best_variance - 1.0) }]
 }
 
 set tap_slower { _ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R }
@@ -70,7 +92,7 @@ for { set round 1 } { $round <= 24 } { incr round } {
     replace_cell $inst [lindex [get_lib_cells */$target] 0]
     set trial [tap_cost]
     replace_cell $inst [lindex [get_lib_cells */$cell] 0]
-    if { $trial < $best_cost - 0.2 } {
+    if { [tap_better $trial $best_cost] } {
       set best $name
       set best_cost $trial
       set best_target $target
@@ -81,7 +103,7 @@ for { set round 1 } { $round <= 24 } { incr round } {
   }
   replace_cell [get_cells $best] [lindex [get_lib_cells */$best_target] 0]
   set cost $best_cost
-  utl::info FLW 973 [format "Tap round %d: %s to %s, largest spread %.1f ps." $round $best $best_target $cost]
+  utl::info FLW 973 [format "Tap round %d: %s to %s, largest spread %.1f ps, variance %.1f ps2." $round $best $best_target {*}$cost]
 }
 foreach corner $::env(CORNERS) {
   puts [format "Taps after the balance, %s: spread %.1f ps" $corner [tap_spread $corner]]
