@@ -249,6 +249,15 @@ Each row is a run that decided something. Timing is at SS for setup and at FF fo
      - 0 after the extra rounds
      - 0 (sign-off deck); 17,448 router violations after the first pass, 0 after the ninth
      - 10,327 um2 spine
+   * - 024-tap-balance
+     - top
+     - the routed ECO and final stage of commit 1356a77 (ties broken in the tap balance) on run 023's routed database: flat timing passes in every mode and corner (tap spread 6.9 ps at SS, 12.2 ps at FF); sign-off SIGNOFF OPEN, 27 passed, open only on the tool row vmac:ir; targets-top passes
+     - +5.1 ps
+     - 0
+     - +5.4 ps
+     - run 023's route
+     - 0 (sign-off deck)
+     - 10,327 um2 spine
 
 RTL freeze
 ----------

@@ -6,13 +6,15 @@ Nellore-VMAC is the vector multiply-accumulate unit of a baseband DSP core, in t
 
 The routed top of run 023 (440.64 x 314.82 um), drawn from its GDS with M5 (magenta), M6 (cyan) and M7 (yellow) only: the slices' M5 straps in the two rows, the spine's buses on M6 across the 97.20 um strip, and the H-tree's trunk on M6 along the strip's centre line with its column branches on M7. The other pictures are in runs/.
 
-This is release 1.0 (tag `v1.0`). Its figures come from run 023 (runs/023-make-signoff.rst): one `make signoff` from a clean checkout of commit 11f8eaf with an empty build folder, whose design inputs the release commit keeps unchanged, and the release runs `signoff run --release` at each level on that run's results at commit 800236b, which holds the pending list and recorded figures that run 023 gave.
+This is release 1.0 (tag `v1.0`, commit d4fdf7e), with one change made after it (below). Its figures come from run 023 (runs/023-make-signoff.rst): one `make signoff` from a clean checkout of commit 11f8eaf with an empty build folder, whose design inputs the release commit keeps unchanged, and the release runs `signoff run --release` at each level on that run's results at commit 800236b, which holds the pending list and recorded figures that run 023 gave.
 
 The design is **not signed off**:
 
 - The hardened slice is signed off: `SIGNOFF PASS vmac_slice: 27 passed` in run 023, and `SIGNOFF PASS vmac_slice: 29 passed` in its release run (lock and record included).
 - The top is not: its release run ends in `SIGNOFF FAIL vmac (not signed off): 29 passed; failed: ir` (run 023's own sign-off, before commit 800236b set the pending list right, ended in `failed: ir, clocks`, clocks only on a stale pending row). Every group passes but the drop (`ir`), whose row `vmac:ir` in signoff/pending is a fault of the command: sign-off joins each hardened slice's whole current at one node in the slice's middle and reads 4.91% on VDD and 4.11% on VSS there. The project's own drop check, which spreads each slice's current over the via stacks on its supply pins, stands in and passes (`make ir-top`: 1.13% and 1.26%, under 2%).
 - The project's own flat timing (`make flat-timing`) fails one line in run 023: the H-tree tap spread at FF, 16.3 ps against 15 ps (14.9 ps at SS). Every other line passes: setup, hold, the hold across the slice boundary, insertion delay, skew and the H-tree's layers.
+
+After the release, commit 1356a77 breaks ties in the routed ECO's tap balance (flow/vmac/eco_taps.tcl). Run 024 (runs/024-tap-balance.rst) reran the ECO and the final stage of that commit on run 023's routed database: flat timing then passes in every mode and corner (tap spread 6.9 ps at SS and 12.2 ps at FF), and its sign-off ends in `SIGNOFF OPEN vmac (not signed off): 27 passed; open: ir` (setup +5.1 ps at SS, hold +5.4 ps at FF), open only on the tool row. `make signoff` has not run as one command at that commit, so the release's figures stay run 023's; the rows below name run 024 where it changes them.
 
 Run 022's drop figure (0.49% and 0.48%) came from a folder without the slice's run, in which the slices drew no current; it is withdrawn (runs/023-make-signoff.rst).
 
@@ -34,8 +36,8 @@ Figures come from the runs in runs/, each record naming its commits. The slice's
 | Outline | slice at most 11,100 um2, top at most 142,000 um2 | 10,749.5 um2 (103.68 um square), 138,722 um2 (440.64 x 314.82 um) | 012, 023 |
 | Channels | at most 10 um | 5.13 to 5.18 um | 023 |
 | H-tree | scripted, on M6 and M7 | met: 21 of 21 tree nets on M6 and M7 beyond pin access (run 022's route took the root net off them for 10.66 um) | 023 |
-| Tap arrival spread | at most 15 ps | **not met**: 14.9 ps at SS, 16.3 ps at FF (flat) | 023 |
-| Insertion delay, skew | 600 ps, 100 ps | 573.4 ps, 84.0 ps at SS over both levels' registers (flat) | 023 |
+| Tap arrival spread | at most 15 ps | **not met at release 1.0**: 14.9 ps at SS, 16.3 ps at FF (flat); met after it: 6.9 ps and 12.2 ps with ties broken in the balance | 023, 024 |
+| Insertion delay, skew | 600 ps, 100 ps | 573.4 ps, 84.0 ps at SS over both levels' registers (flat); 579.5 ps and 88.2 ps in run 024 | 023, 024 |
 | Hold, slice-to-spine and spine-to-slice | closed | closed: 0 endpoints failing, worst +27.6 ps at FF (flat); every hold check met (sign-off) | 023 |
 | Hold buffers | under 10% of cell area | 9.10% of the whole design's standard-cell area | 023 |
 | SLVT share | at most 25% of cells | 0.6% of the whole design's cells (1,879 of 309,877) | 023 |
@@ -61,7 +63,7 @@ RTL freeze is declared at commit a72a5b4 (runs/index.rst). The LANES = 2 change 
 Open at release 1.0 (run 023):
 
 - The drop at the top in sign-off (pending row `vmac:ir`, reason 'tool:'): the command joins each slice's whole current at one M1 node in the slice's middle (its voltage report has one row a slice) and reads 4.91% on VDD and 4.11% on VSS. `make ir-top` stands in (1.13% and 1.26%).
-- The tap spread at FF in flat timing: 16.3 ps against 15 ps. The tap balance of the routed ECO stopped where two spine taps tied at the early end (runs/023-make-signoff.rst).
+- The tap spread at FF in flat timing: 16.3 ps against 15 ps at release 1.0. The tap balance of the routed ECO stopped where two spine taps tied at the early end (runs/023-make-signoff.rst). Commit 1356a77 mends the balance, and run 024 reads 12.2 ps on run 023's route; a `make signoff` of that commit, which would close this item at release, has not run.
 - Not taken up: the slice's constraints give its outputs no minimum delay, so no hold budget is carried by the slice itself; hold across the boundary is closed at the top instead (flat timing and sign-off, run 023).
 - One mutant survives at the top (`u_permute.stage_valid[2]` stuck at 1, 96.7% of mutants caught). It changes clock enables only: the outputs matched cycle by cycle over every bench run (run 019). No test was added that looks inside the design, since sign-off's bench may not.
 - LANES = 2 is simulated only: not synthesized, laid out or signed off.
