@@ -39,7 +39,7 @@ Global route 27 min 48 s: 0 overflow after 12 extra rounds, 109 buffers for slew
 Detailed routing on 12 threads 1 h 21 min (peak 26.4 GB): 17,448 violations after the first
 pass, then 2,928, 2,094, 105, 12, 3, 1, 1 and 0.
 
-The routed ECO (12 minutes): the first pass balanced the taps in three swaps (largest spread over
+The routed ECO (7 minutes): the first pass balanced the taps in three swaps (largest spread over
 SS and FF from 23.6 to 15.1 ps; it stopped there, see below), swapped one late leaf buffer and 10
 cells to a faster flavour for setup and 260 cells to a slower one for hold; the second pass
 swapped 3 cells; the judging session passed (``[INFO FLW-0968] The ECO's database meets hold and
