@@ -101,7 +101,7 @@ Each rail's worst drop lies at a die corner, at the corner of a slice. A bump pi
 Clocks
 ------
 
-``clk`` runs at 1.1 GHz and ``hclk`` at 500 MHz, asynchronous to each other. Every crossing between them is inside the block. From the ``clk`` pin a trunk of three buffers runs along the spine's centre line to the H-tree's root buffer, ``clock_root``, at the centre of the die. The tree branches to a node at each column centre, and from each node to the clock pins of the column's two slices and to one spine tap. The tree is a script, flow/vmac/clock.tcl, which is one of the hand-off items.
+``clk`` runs at 1.1 GHz and ``hclk`` at 500 MHz, asynchronous to each other. Every crossing between them is inside the block. From the ``clk`` pin a trunk of three buffers runs along the spine's centre line to the H-tree's root buffer, ``clock_root``, at the centre of the die. The tree branches to a node at each column centre, and from each node to the clock pins of the column's two slices and to one spine tap. The tree is a script, flow/vmac/clock.tcl, which is one of the hand-off items. Either clock may run slower than rated, at any ratio, and may stop outside a reset. A core reset must also last at least 3 ``hclk`` cycles.
 
 .. list-table::
    :header-rows: 1

@@ -250,7 +250,7 @@ NOP
 Block exponent
 --------------
 
-Every accumulator write made by a MAC or PERM with ``last`` set is a final write. For a 46-bit value v, lsc(v) is the number of bits below bit 45 that equal bit 45 before the first that differs, from 0 to 45 (45 for 0 and -1). The block exponent E is the smallest lsc over the final writes made since the most recent operation with ``newblk`` (written lanes only), and 45 if there were none. Reset sets E to 45. The block shift is max(0, 30 - E). It maps the largest final value of the block to 16 significant bits, so a block that grew keeps its top bits, and a block of small values keeps more fraction bits than the plain Q30 to Q15 shift of 15 would. Rounding can still carry the largest value of a block just past 32767, where it is limited and sets ``status_sat``. A NORM with ``bfp`` set waits until E includes every final write of earlier operations.
+Every accumulator write made by a MAC or PERM with ``last`` set is a final write. For a 46-bit value v, lsc(v) is the number of bits below bit 45 that equal bit 45 before the first that differs, from 0 to 45 (45 for 0 and -1). The block exponent E is the smallest lsc over the final writes made since the most recent operation with ``newblk`` (written lanes only), and 45 if there were none. Reset sets E to 45. The block shift is max(0, 30 - E). It maps the largest final value of the block to 16 significant bits, so a block that grew keeps its top bits, and a block of small values keeps more fraction bits than the plain Q30 to Q15 shift of 15 would. Rounding can still carry the largest value of a block just past 32767, where it is limited and sets ``status_sat``. A NORM with ``bfp`` set waits until E includes every final write of earlier operations. A STATUS read while final writes are in flight may show E with any of them counted.
 
 Rates and latencies
 -------------------
@@ -289,14 +289,14 @@ The latencies that follow are upper bounds, and the dependent spacings are exact
 
 - A MAC micro-operation reads its bank word in cycle 0 and writes its accumulators at the edge of cycle 9, whether B comes from its own slice or another.
 - A PERM micro-operation reads its row in cycle 0 and writes its destination row at the edge of cycle 6.
-- A PERM whose source or destination row has a write in flight waits for it. A PERM on a row that the PERM before it wrote therefore issues exactly 7 cycles after that PERM, and one on a row written by a MAC exactly 10 cycles after that MAC micro-operation.
+- A PERM whose source or destination row, or a NORM whose row, has a write in flight waits for it. A PERM on a row that the PERM before it wrote therefore issues exactly 7 cycles after that PERM, and one on a row written by a MAC exactly 10 cycles after that MAC micro-operation.
 - MAC micro-operations never wait for each other. Back-to-back accumulation into one row is forwarded.
 - A PERM or NORM also waits one cycle at a time while its accumulator read would meet that of a MAC issued 7 cycles earlier, or its write that of a MAC issued 3 cycles earlier.
 - NORM, STORE and a BLOAD from the load bank wait until no LOAD has beats outstanding and every accepted beat is written. A LOAD waits while a NORM write is in flight or another LOAD has beats outstanding. SWAP waits until no LOAD has beats outstanding and every bank access in flight has completed.
 - A PERM with ``newblk`` waits one cycle at a time while a MAC with ``last`` issued up to 2 cycles earlier has not written its accumulators.
 - A STORE reads one word a cycle while the store buffer has room, so ``st_ready`` held low stops it and the operations behind it.
 
-``status_busy`` is 1 while an operation is queued or executing, a micro-operation is in flight up to its last write, a LOAD has beats outstanding or buffered, or store beats wait in the store buffer. It is registered. It rises at the first rising ``clk`` edge after the edge that accepts an operation, stays 1 while that operation or any operation behind it is queued or executing, and falls one cycle after the last of the conditions above ends. The difference between the cycles from the first ``op_valid`` to ``status_busy`` falling for two sequences that differ by one operation is the spacing of that operation.
+``status_busy`` is 1 while an operation is queued or executing, a micro-operation is in flight up to its last write, a LOAD has beats outstanding or buffered, or store beats wait in the store buffer. It is registered. It rises at the first rising ``clk`` edge after the edge that accepts an operation, stays 1 while that operation or any operation behind it is queued or executing, and falls one cycle after the last of the conditions above ends. When ``status_busy`` falls, ``status_sat``, ``status_err`` and ``status_exp`` are final, and E is final 3 cycles later. The difference between the cycles from the first ``op_valid`` to ``status_busy`` falling for two sequences that differ by one operation is the spacing of that operation.
 
 Load and store ports
 --------------------
@@ -351,7 +351,7 @@ The AHB-Lite slave takes a transfer when ``ahb_sel``, ``ahb_trans[1]`` and ``ahb
    * - 0x008
      - CLEAR
      - WO
-     - Writing 1 to bit 1 clears sat, to bit 2 clears err
+     - Writing 1 to bit 1 clears sat, to bit 2 clears err. Other bits are ignored.
    * - 0x010 to 0x024
      - SHADOW0 to SHADOW5
      - RW
@@ -359,7 +359,7 @@ The AHB-Lite slave takes a transfer when ``ahb_sel``, ``ahb_trans[1]`` and ``ahb
    * - 0x028
      - COMMIT
      - WO
-     - Copies the shadow entry into table entry bits 2:0
+     - Copies the shadow entry into table entry bits 2:0. Other bits are ignored.
 
 Pattern table
 -------------
@@ -385,6 +385,9 @@ Both resets are asynchronous at the port and synchronous inside.
    * - Minimum pulse
      - 8 ``clk`` cycles, with ``hclk`` running
      - 4 ``hclk`` cycles, with ``clk`` running
+   * - Clocks
+     - Either clock may run slower than rated, at any ratio, and may stop outside a reset. A core reset must also last at least 3 ``hclk`` cycles.
+     - as for the core
    * - Takes effect (ports in reset)
      - at the 4th rising ``clk`` edge after ``rst_n`` falls
      - at the 3rd rising ``hclk`` edge after ``hresetn`` falls
@@ -400,7 +403,7 @@ Both resets are asynchronous at the port and synchronous inside.
 
 While the core is in reset, ``op_ready``, ``ld_ready`` and ``st_valid`` are 0. An operation or load beat accepted after ``rst_n`` falls and before the reset takes effect is discarded, and a store beat offered then may or may not be the last one offered. The ports accept transfers again from the first cycle after the reset ends, and an operation accepted then executes normally.
 
-An AHB access to a core-domain register while the fabric side sees the core in reset gets the ERROR response and raises no request. If the fabric side sees the core in reset before it has seen the core's acknowledge of an access, that access also ends with ERROR. Such a write may or may not have taken effect, and such a read returns undefined data. An access whose acknowledge the fabric side saw first completes normally, even if the core's reset follows. An access is never repeated after a reset of either side.
+An AHB access to a core-domain register while the fabric side sees the core in reset gets the ERROR response and raises no request. An access to a core register whose address phase ends at one of the first 3 rising ``hclk`` edges after the core reset ends may still get ERROR. If the fabric side sees the core in reset before it has seen the core's acknowledge of an access, that access also ends with ERROR. Such a write may or may not have taken effect, and such a read returns undefined data. An access whose acknowledge the fabric side saw first completes normally, even if the core's reset follows. An access is never repeated after a reset of either side.
 
 A fabric reset alone leaves the core running and the pattern table intact. A write in progress when ``hresetn`` falls may or may not take effect. While the fabric logic is still in reset after ``hresetn`` rises, the address phase is still captured. An access that starts in the first cycle after ``hresetn`` rises is therefore accepted, held with ``ahb_readyout`` low until the logic is ready and the handshake is idle, and then performed normally.
 
