@@ -387,4 +387,4 @@ The H-tree's buffers are SLVT, which keeps the latest register under the 600 ps 
 
 The top times each slice through its Liberty views. write_timing_model leaves the derates out, so the views' arcs are the slice's nominal latest paths, and a Liberty arc holds one delay. The top's constraints therefore give the slice's arcs the top's own late derate of 1.05 and scale their early arrivals by 0.84, the smallest ratio of early to late arrival over the slice's outputs at SS and FF with the slice's own derates, which covers both the shorter paths and the early derate. Flat timing checks the result.
 
-The slice has M1 and M2 rails and M5 straps, its supply pins. The top has M8 and M9 straps with via stacks to the slices' straps and to the spine's grid, fed at bump sites on an assumed 50 um grid for each rail. The static drop limit of 3% is shared as 1% in the slice and 2% at the top. Macro power is 4 mW for each vector bank and 1.5 mW for each accumulator bank. Sign-off's solver joins a hardened block's whole current at one node in the block's middle, and reads 4.91% on VDD and 4.11% on VSS (runs 016 to 020 and 023); run 022's 0.49% and 0.48% came from a folder without the slice's run, in which the slices drew no current. The project's own check (``make ir-top``), which spreads each slice's current over the stacks that land on its pins, reads the top's share beside it. The two rails' bump grids are offset by half a pitch in both axes and sit symmetrically on the die, so that each rail has 54 bumps and the same margins to the die edges. The worst drop of each rail lies at a die corner, at the corner of a slice. With the VSS grid started 50 um from the west and south edges and the VDD grid 25 um, VSS had 48 bumps and dropped 6.91% where VDD dropped 3.16% (run 014), on M8 straps of 1.6 um at 21.6 um and M9 straps of 1.6 um at 10.8 um. The straps are now 1.8 um wide at 7.2 um on M8 and at 5.76 um on M9, where a floorplan with the slices' current read 1.13% on VDD and 1.26% on VSS, with the rest of the 2% left for the spine's own current and for the routed grid. Each M8 strap over a slice brings a stack down to the slice straps at every crossing, three times as many as before, and those stacks take M6 and M7 tracks over the slices.
+The slice has M1 and M2 rails and M5 straps, its supply pins. The top has M8 and M9 straps with via stacks to the slices' straps and to the spine's grid, fed at bump sites on an assumed 50 um grid for each rail. The static drop limit of 3% is shared as 1% in the slice and 2% at the top. Macro power is 4 mW for each vector bank and 1.5 mW for each accumulator bank. Sign-off's solver joins a hardened block's whole current at one node in the block's middle, and reads 4.91% on VDD and 4.11% on VSS (runs 016, 018, 019, 020 and 023); run 022's 0.49% and 0.48% came from a folder without the slice's run, in which the slices drew no current. The project's own check (``make ir-top``), which spreads each slice's current over the stacks that land on its pins, reads the top's share beside it. The two rails' bump grids are offset by half a pitch in both axes and sit symmetrically on the die, so that each rail has 54 bumps and the same margins to the die edges. The worst drop of each rail lies at a die corner, at the corner of a slice. With the VSS grid started 50 um from the west and south edges and the VDD grid 25 um, VSS had 48 bumps and dropped 6.91% where VDD dropped 3.16% (run 014), on M8 straps of 1.6 um at 21.6 um and M9 straps of 1.6 um at 10.8 um. The straps are now 1.8 um wide at 7.2 um on M8 and at 5.76 um on M9, where a floorplan with the slices' current read 1.13% on VDD and 1.26% on VSS, with the rest of the 2% left for the spine's own current and for the routed grid. Each M8 strap over a slice brings a stack down to the slice straps at every crossing, three times as many as before, and those stacks take M6 and M7 tracks over the slices.

@@ -97,7 +97,8 @@ The other 26 groups passed, DRC (0 violations) and LVS among them. Figures from 
 - Clocks: port-register skew 29.9 ps at SS (limit 45.5 ps), clock skew 85.0 ps; clock-pin slew
   over the limit on one register, ``u_exp/lsc[32]``, at 66.0 ps at TT. The ``u_ahb`` shadow
   registers, 72.0 ps in run 021, are no longer over.
-- Drop: 0.488% on VDD and 0.482% on VSS against 2%. Sign-off 1.6d now spreads the slices'
+- Drop (withdrawn in run 023: this folder held no run of the slice, so the slices drew no
+  current): 0.488% on VDD and 0.482% on VSS against 2%. Sign-off 1.6d now spreads the slices'
   current over 450 and 432 points, where runs 016 to 020 read 4.91% and 4.11% with each slice's
   current at one node. The pending row ``vmac:ir`` failed this run (nothing failed under it) and
   is removed.

@@ -91,7 +91,7 @@ Run 022 read 0.49% and 0.48% and took that for a mended command. It was not: tha
 held no run of the slice, and its power report gave the unit 8.63 mW, the spine alone, so the
 slices drew no current in its drop analysis. With the slice's run in the folder, this run's
 analysis carries 484 mW (``Total power : 4.84e-01 W`` in ir/VDD.log) and reads 4.91% and 4.11%,
-the figures of runs 016 to 020. Its ir/VDD.voltage.csv holds one row for each slice, on M1 at a
+the figures of runs 016, 018, 019 and 020. Its ir/VDD.voltage.csv holds one row for each slice, on M1 at a
 single point in the slice's middle (``u_slice_7,VDD,M1,383.0480,56.9700,0.665618``), which is
 where the whole slice's current enters the grid; every spine cell has a row of its own. The
 command's fault stands as before, and commit 800236b puts the row ``vmac:ir`` back in

@@ -25,8 +25,8 @@ scan-shift-top:
 	$(PYTHON) scripts/scan_shift.py vmac $(if $(SCAN_TOP_ODB),--odb $(SCAN_TOP_ODB)) $(if $(SCAN_ODB),--slice-odb $(SCAN_ODB))
 
 # Static IR drop of the top with each slice's current spread over the stacks that land on its pins
-# Sign-off joins a hardened block's whole current at one node in the block's middle (runs 016 to
-# 020 and 023), so this check stands in for the top's share of the drop limit (pending row
+# Sign-off joins a hardened block's whole current at one node in the block's middle (runs 016,
+# 018 to 020 and 023), so this check stands in for the top's share of the drop limit (pending row
 # vmac:ir). IR_TOP_LUMPED=1 puts a slice's current on one stack instead.
 IR_TOP_ODB ?= build/flow/vmac/results/asap7/vmac/base/6_final.odb
 IR_TOP_POWER ?= build/signoff/vmac/power/instances.tsv

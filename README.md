@@ -64,6 +64,7 @@ Open at release 1.0 (run 023):
 
 - The drop at the top in sign-off (pending row `vmac:ir`, reason 'tool:'): the command joins each slice's whole current at one M1 node in the slice's middle (its voltage report has one row a slice) and reads 4.91% on VDD and 4.11% on VSS. `make ir-top` stands in (1.13% and 1.26%).
 - The tap spread at FF in flat timing: 16.3 ps against 15 ps at release 1.0. The tap balance of the routed ECO stopped where two spine taps tied at the early end (runs/023-make-signoff.rst). Commit 1356a77 mends the balance, and run 024 reads 12.2 ps on run 023's route; a `make signoff` of that commit, which would close this item at release, has not run.
+- Known and not yet mended (found after release 1.0, all three to be laid out together): a PERM with `last` issued 0 or 1 cycles after a MAC with `newblk` has its final writes cleared from the block exponent E by the MAC's later clear, so a NORM with `bfp` then shifts too little (no hold rule covers that order); the slice's constraints derate the banks' typical-only views on delays but not on their setup and hold checks, which the top's constraints do; and `scan_en` is held by case analysis in both modes at both levels, so its stated input delays time nothing.
 - Not taken up: the slice's constraints give its outputs no minimum delay, so no hold budget is carried by the slice itself; hold across the boundary is closed at the top instead (flat timing and sign-off, run 023).
 - One mutant survives at the top (`u_permute.stage_valid[2]` stuck at 1, 96.7% of mutants caught). It changes clock enables only: the outputs matched cycle by cycle over every bench run (run 019). No test was added that looks inside the design, since sign-off's bench may not.
 - LANES = 2 is simulated only: not synthesized, laid out or signed off.
