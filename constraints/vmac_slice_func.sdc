@@ -15,10 +15,13 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Typical-only SRAM views
-# The bank macros have a typical view only, so their delays carry 10% either way.
+# The bank macros have a typical view only, so their delays carry 10% either way and their
+# setup and hold checks 10% more.
 set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeregfile_32x46}]
 set_timing_derate -cell_delay -early 0.90 $sram_cells
 set_timing_derate -cell_delay -late 1.10 $sram_cells
+set_timing_derate -cell_check -early 1.10 $sram_cells
+set_timing_derate -cell_check -late 1.10 $sram_cells
 
 # Port drive and load
 # The hand-off views leave the drive out, since write_timing_model would count the clock port's
