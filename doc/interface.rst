@@ -294,6 +294,7 @@ The latencies that follow are upper bounds, and the dependent spacings are exact
 - A PERM or NORM also waits one cycle at a time while its accumulator read would meet that of a MAC issued 7 cycles earlier, or its write that of a MAC issued 3 cycles earlier.
 - NORM, STORE and a BLOAD from the load bank wait until no LOAD has beats outstanding and every accepted beat is written. A LOAD waits while a NORM write is in flight or another LOAD has beats outstanding. SWAP waits until no LOAD has beats outstanding and every bank access in flight has completed.
 - A PERM with ``newblk`` waits one cycle at a time while a MAC with ``last`` issued up to 2 cycles earlier has not written its accumulators.
+- A PERM with ``last`` waits one cycle at a time while a MAC micro-operation with ``newblk`` issued up to 2 cycles earlier has not written its accumulators. With the write-port wait above, such a PERM issues exactly 4 cycles after that micro-operation when nothing else holds it (5 cycles after a complex MAC's first issue with ``LANES`` = 2, whose second issue holds the write port).
 - A STORE reads one word a cycle while the store buffer has room, so ``st_ready`` held low stops it and the operations behind it.
 
 ``status_busy`` is 1 while an operation is queued or executing, a micro-operation is in flight up to its last write, a LOAD has beats outstanding or buffered, or store beats wait in the store buffer. It is registered. It rises at the first rising ``clk`` edge after the edge that accepts an operation, stays 1 while that operation or any operation behind it is queued or executing, and falls one cycle after the last of the conditions above ends. When ``status_busy`` falls, ``status_sat``, ``status_err`` and ``status_exp`` are final, and E is final 3 cycles later. The difference between the cycles from the first ``op_valid`` to ``status_busy`` falling for two sequences that differ by one operation is the spacing of that operation.

@@ -102,9 +102,9 @@ A PERM reads one row of the four accumulator banks, applies permute levels 0 and
 
 A NORM reads a row, shifts each lane right with rounding, limits it to 16 bits and writes the four results as one word of the load bank. Any limited lane raises ``ex_sat`` for one cycle.
 
-The leading-sign count of every final write (a MAC or PERM with ``last``) is taken from the accumulator write data, and the slice keeps the minimum since the last ``newblk`` in a register that drives ``ex_lsc``. Since MAC and PERM share the accumulator write port, at most one write is counted a cycle.
+The leading-sign count of every final write (a MAC or PERM with ``last``) is taken from the accumulator write data, and the slice keeps the minimum since the last ``newblk`` in a register that drives ``ex_lsc``. The slice clears the minimum at the accumulator write of the micro-operation that carries ``newblk``, so hold rules 8 and 9 of the sequencer keep that clear and the final writes around it in program order. Since MAC and PERM share the accumulator write port, at most one write is counted a cycle.
 
-Memories, clock gates and synchronizers are instantiated only in wrappers: ``vmac_vector_bank`` (``fakeram_256x64``, 16.72 x 42.0 um), ``vmac_acc_bank`` (``fakeregfile_32x46``, 6.08 x 16.8 um), ``vmac_clock_gate`` (``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``) and ``vmac_sync``. The kit ships a model of the accumulator bank with ports that do not match its LEF, so the project has its own model of each macro in tb/models/. Both macros have typical timing only (218 ps clock to output, 50 ps setup and hold). Sign-off derates them by 10%, so every figure that rests on them is an estimate. Per slice the macros take 1,813 um2.
+Memories, clock gates and synchronizers are instantiated only in wrappers: ``vmac_vector_bank`` (``fakeram_256x64``, 16.72 x 42.0 um), ``vmac_acc_bank`` (``fakeregfile_32x46``, 6.08 x 16.8 um), ``vmac_clock_gate`` (``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``) and ``vmac_sync``. The kit ships a model of the accumulator bank with ports that do not match its LEF, so the project has its own model of each macro in tb/models/. Both macros have typical timing only (218 ps clock to output, 50 ps setup and hold). Sign-off derates their delays and their setup and hold checks by 10% at both levels, so every figure that rests on them is an estimate. Per slice the macros take 1,813 um2.
 
 Slice ports
 ~~~~~~~~~~~
@@ -275,6 +275,7 @@ The sequencer takes operations in order from the queue, breaks each into micro-o
 6. A SWAP waits until no LOAD has beats outstanding and every micro-operation issued before it has made its last vector bank access.
 7. A STORE micro-operation waits until the store buffer has room for its beat, counting beats in flight.
 8. A PERM with ``newblk`` waits while a MAC with ``last`` issued in the two cycles before it has not written. Its own write would land first and clear the minimum before that final write of the previous block is counted.
+9. A PERM with ``last`` waits while a MAC micro-operation with ``newblk`` issued in the two cycles before it has not written. Its own final writes would land first, and the MAC's write would then clear them from the minimum. With rule 2 such a PERM issues 4 cycles after that micro-operation at the earliest.
 
 A MAC never waits. Its accumulator read comes after every earlier PERM write has landed, and the two MAC writes that are still in flight when it reads are forwarded in the slice. Rule 5 keeps load beats off every cycle in which another micro-operation uses the load bank, so load beats need no slot in the table: the load buffer writes a beat to all slices whenever it holds one.
 

@@ -566,6 +566,57 @@ def case_permute(lanes=vm.LANES):
     return case
 
 
+def case_blockexp(lanes=vm.LANES):
+    """The block exponent over a PERM with last issued right behind a MAC with newblk.
+
+    The MAC writes its accumulators 3 cycles after a PERM issued in the same cycle, so a PERM
+    issued 0 or 1 cycles after the MAC (one NOP between) reaches the block minimum first. E must
+    still be the minimum over the PERM's final writes, and a NORM with bfp must shift by it.
+    """
+    case = Case("blockexp" if lanes == vm.LANES else f"blockexp{lanes}", 17, lanes)
+    pairs = lanes // 2
+    case.say("pattern entry 0 with no selects and no sign bits", when_accepted=False)
+    case.program(0, [0] * vm.SHADOW_WORDS)
+
+    # Word 0 holds 1 in every lane and word 1 holds 2^14, B0 and B1 likewise
+    one = vm.pack_lanes([1] * lanes)
+    large = vm.pack_lanes([0x4000] * lanes)
+    case.fill_compute(0, [vm.beat_of([one] * vm.SLICES), vm.beat_of([large] * vm.SLICES)])
+    case.op("BLOAD", bbuf=0, addr=0, brole=0)
+    case.op("BLOAD", bbuf=1, addr=1, brole=0)
+
+    # Row 31 holds 2^28 in every lane, so the PERM writes 2^29 (leading-sign count 15)
+    case.op("MAC", addr=1, count=0, acc=31, bsrc=1, clr=1)
+
+    addr = 32
+    for cplx in (0, 1):
+        for mac_flags in (dict(newblk=1, last=1), dict(newblk=1)):
+            for perm_flags in (dict(last=1), dict(newblk=1, last=1)):
+                for gap in (0, 1):
+                    case.sync()
+                    case.ahb_write(vm.ADDR_CLEAR, 2)
+                    case.say(f"cplx {cplx}, MAC {'+'.join(mac_flags)}, {gap} NOP, PERM {'+'.join(perm_flags)}")
+                    if cplx:
+                        case.op("MAC", addr=0, count=0, acc=5 * pairs, bsrc=0, cplx=1, clr=1, **mac_flags)
+                    else:
+                        case.op("MAC", addr=0, count=0, acc=5, bsrc=0, clr=1, **mac_flags)
+                    for word in nops(gap):
+                        case.op_word(word)
+                    case.op("PERM", pattern=0, acc=31, count=0, dst=6, **perm_flags)
+                    case.dump_rows(6, 1, addr=addr, bfp=1)
+                    case.status_register()
+                    addr += 1
+
+    # The PERM's wait: behind the MAC's newblk (up to 2 cycles) and its write port (3 cycles)
+    tail = [vm.encode("PERM", pattern=0, acc=31, count=0, dst=6, last=1)]
+    real = [vm.encode("MAC", addr=0, count=0, acc=5, bsrc=0, clr=1, newblk=1)]
+    case.spacing("PERM last after MAC newblk", real, tail, 4)
+    complex_mac = [vm.encode("MAC", addr=0, count=0, acc=5 * pairs, bsrc=0, cplx=1, clr=1, newblk=1)]
+    case.spacing("PERM last after complex MAC newblk", complex_mac, tail, 4 if lanes == 4 else 5)
+    case.finish()
+    return case
+
+
 def case_reserve():
     case = Case("reserve", 14)
     case.program(0, vm.radix2_entry(0))
@@ -1359,6 +1410,7 @@ CASES = {
     "fir": case_fir,
     "rates": case_rates,
     "permute": case_permute,
+    "blockexp": case_blockexp,
     "reserve": case_reserve,
     "swap": case_swap,
     "reset_core": case_reset_core,
@@ -1371,6 +1423,7 @@ CASES = {
     "lanes2_fir": lambda: case_fir(lanes=2),
     "lanes2_rates": lambda: case_rates(lanes=2),
     "lanes2_permute": lambda: case_permute(lanes=2),
+    "lanes2_blockexp": lambda: case_blockexp(lanes=2),
     "lanes2_random_1": lambda: case_random(1, lanes=2),
 }
 

@@ -134,6 +134,7 @@ module vmac_seq
   logic                    role;
   logic [MAC_ROW_WINDOW:1] mac_hist;
   logic [2:1]              mac_last_hist;
+  logic [2:1]              mac_newblk_hist;
   logic [ROW_W-1:0]        mac_row [1:MAC_ROW_WINDOW];
   logic [PERM_ROW_WINDOW:1] perm_hist;
   logic [ROW_W-1:0]        perm_dst [1:PERM_ROW_WINDOW];
@@ -225,7 +226,8 @@ module vmac_seq
   always_comb begin
     hold = 1'b0;
     if (is_perm) begin
-      hold = mac_hist[MAC_READ_CLASH] || mac_hist[MAC_WRITE_CLASH] || src_hazard || dst_hazard || (op.newblk && first && |mac_last_hist);
+      hold = mac_hist[MAC_READ_CLASH] || mac_hist[MAC_WRITE_CLASH] || src_hazard || dst_hazard || (op.newblk && first && |mac_last_hist) ||
+             (op.last && |mac_newblk_hist);
     end else if (is_norm) begin
       hold = mac_hist[MAC_READ_CLASH] || src_hazard || load_pending || (op.bfp && exp_wait != '0);
     end else if (is_store) begin
@@ -381,11 +383,13 @@ module vmac_seq
     if (!rst_n) begin
       mac_hist <= '0;
       mac_last_hist <= '0;
+      mac_newblk_hist <= '0;
       perm_hist <= '0;
       norm_hist <= '0;
     end else begin
       mac_hist <= {mac_hist[MAC_ROW_WINDOW-1:1], issue && is_mac};
       mac_last_hist <= {mac_last_hist[1], issue && is_mac && op.last};
+      mac_newblk_hist <= {mac_newblk_hist[1], issue && is_mac && op.newblk && first};
       perm_hist <= {perm_hist[PERM_ROW_WINDOW-1:1], issue && is_perm};
       norm_hist <= {norm_hist[NORM_WRITE_WINDOW-1:1], issue && is_norm};
     end
