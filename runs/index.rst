@@ -265,3 +265,5 @@ RTL freeze
 RTL freeze is declared at commit a72a5b4, the RTL of runs 012, 013 and 014. The top's misses that run 014 leaves are physical: one setup endpoint at a clock gate's enable, which an SLVT gate closed on the gate's column copy, and hold, slew, clock-slew and drop misses that need buffers, wires or metal. An RTL change from here needs a reason from a report, a review or a failing test, written in its commit message.
 
 Commits c9ce03c and f3da5f5 add ``LANES`` = 2 after the freeze, which the requirements accept and the review's finding DR-5 asks to run. The four-lane netlists of both levels stay identical or equivalent to the frozen RTL's (run 017, ``make freeze-check``).
+
+Commit a208dca changes the spine's sequencer after the freeze, with the failing bench case ``test=blockexp`` as its reason (hold rule 9 of the plan). The freeze moves to that commit, which ``make freeze-check`` now compares with. The slice's RTL is unchanged since a72a5b4.

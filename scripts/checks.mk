@@ -5,7 +5,7 @@
 # Netlists of both levels from the frozen RTL and from the working tree, identical or equivalent
 # Each level is synthesized from both RTL trees with the working tree's flow settings, and
 # the two netlists are compared, or else proven equivalent (scripts/freeze_equiv.tcl).
-FREEZE_COMMIT ?= a72a5b4
+FREEZE_COMMIT ?= a208dca
 FREEZE_LEVELS ?= vmac_slice vmac
 .PHONY: freeze-check
 freeze-check:
