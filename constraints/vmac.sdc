@@ -17,8 +17,11 @@ set_clock_uncertainty -setup 30 [get_clocks {clk hclk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk hclk}]
 
 # Mode
-# Hold scan_en at 0 in functional mode and at 1 in shift mode, which selects the scan inputs.
-set_case_analysis [expr { $vmac_mode == "shift" }] [get_ports scan_en]
+# Functional mode holds scan_en at 0. Shift mode leaves it free, so that it is timed to every
+# scan flop's SE pin and every clock gate's test enable (Scan, below).
+if { $vmac_mode == "func" } {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95
@@ -113,6 +116,14 @@ set_input_delay {*}$core -max $core_quarter [get_ports [concat scan_en $core_sca
 set_input_delay {*}$core -min 0 [get_ports [concat scan_en $core_scan_in]]
 set_output_delay {*}$core -max $core_quarter [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+# In shift mode scan_en also reaches the hclk chain's flops and the hclk domain's clock gates,
+# which take the same quarter of hclk, so that each domain's endpoints are timed for setup and
+# hold against the delay given on their own clock. The paths from one clock's delay to the other
+# clock's endpoints are crossings, bounded below.
+if { $vmac_mode == "shift" } {
+  set_input_delay {*}$fabric -max $fabric_quarter -add_delay [get_ports scan_en]
+  set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+}
 set_input_delay {*}$fabric -max $fabric_quarter [get_ports {scan_in[32]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[32]}]
 set_output_delay {*}$fabric -max $fabric_quarter [get_ports {scan_out[32]}]
@@ -133,13 +144,15 @@ set_false_path -hold -from [get_ports hresetn]
 # Fabric to core crossings
 # The request enters the core domain through a two-stage synchronizer, and the held address,
 # write data and direction are sampled only after the synchronized request rises, so these
-# paths need a bound of one core period and no hold check.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# paths need a bound of one core period and no hold check. In shift mode the bound, 10 ns, also
+# covers scan_en from its hclk delay to the clk registers.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # Core to fabric crossings
 # The acknowledge and the core reset state pass two-stage synchronizers, and the held read
 # data is sampled only after the synchronized acknowledge rises, so these paths need a bound
-# of one core period and no hold check.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# of one core period and no hold check. In shift mode the bound, 10 ns, also covers scan_en from
+# its clk delay to the hclk registers.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

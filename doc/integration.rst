@@ -194,7 +194,7 @@ The block has 33 scan chains. Every chain passes its data uninverted, since each
      - ``hclk``
      - 91 flops
 
-Shift with both clocks at 10 ns and ``scan_en`` high. ``scan_en`` is also the test enable of every clock gate, so shift clocks every flop. It is timed on ``clk`` with a quarter of the period (227 ps in the functional mode, 2.5 ns in shift) from the mean register arrival and a minimum delay of 0.
+Shift with both clocks at 10 ns and ``scan_en`` high. ``scan_en`` is also the test enable of every clock gate, so shift clocks every flop. The functional mode holds ``scan_en`` at 0 and does not time it. The shift mode leaves it free and times it to every scan flop's SE pin and every clock gate's test enable, with a quarter of the period (2.5 ns) outside from the mean register arrival and a minimum delay of 0: on ``clk`` for the ``clk`` registers and on ``hclk`` for the ``hclk`` chain and its clock gates. The slice's own constraints time its ``scan_en`` pin in shift mode with the spine's share (6 ns, Budgets). The slice's timing views are written in the functional mode and carry no arc on ``scan_en``, so the top's sign-off times ``scan_en`` into the spine alone, and the project's flat timing (``make flat-timing``) times it into the slices' flops and clock gates as well.
 
 Port budgets
 ------------
@@ -224,7 +224,11 @@ Budgets count from the mean clock arrival at the block's registers. Inputs are t
      - ``hclk``
      - 900 ps
      - 2.5 ns
-   * - ``scan_en``, ``scan_in[31:0]`` in, ``scan_out[31:0]`` out
+   * - ``scan_en`` in
+     - ``clk``, ``hclk``
+     - held at 0, not timed
+     - 2.5 ns
+   * - ``scan_in[31:0]`` in, ``scan_out[31:0]`` out
      - ``clk``
      - 227 ps
      - 2.5 ns
@@ -288,10 +292,15 @@ Inside the block every slice port is driven by a flip-flop or lands on one, apar
      - 545 ps, 6 ns
      - 364 ps, 4 ns
      - 0
-   * - ``scan_in``, ``scan_en`` in, ``scan_out`` out
+   * - ``scan_in`` in, ``scan_out`` out
      - in, out
      - 545 ps, 6 ns
      - 364 ps, 4 ns
+     - 0
+   * - ``scan_en``
+     - in
+     - held at 0 in func, 6 ns
+     - not timed in func, 4 ns
      - 0
    * - Hold across the slice boundary (current figures)
      - both

@@ -44,7 +44,7 @@ Clocks, resets and modes
      - 2.0 ns, asynchronous to ``clk``
      - AHB-Lite slave in the spine
 
-The functional mode ``func`` holds ``scan_en`` at 0. The shift mode ``shift`` holds it at 1 and runs both clocks at 10 ns. No chain mixes the two domains, so no lockup latch is needed.
+The functional mode ``func`` holds ``scan_en`` at 0. The shift mode ``shift`` runs both clocks at 10 ns and leaves ``scan_en`` free, so that sign-off times it to every scan flop and clock gate within the shift budget. No chain mixes the two domains, so no lockup latch is needed.
 
 Each reset goes through a two-stage synchronizer wrapper (``vmac_sync``) and one distribution register, and then reaches the registers as a synchronous reset, because ASAP7 scan flip-flops have no asynchronous reset. The spine's registers are reset at the 4th ``clk`` edge after ``rst_n`` falls. Two more registers carry the reset to each slice, so a slice is reset two cycles after the spine, and leaves reset two cycles after it too. No micro-operation can reach a slice in that window, because the first operation accepted after reset needs more cycles than that to issue. Only control state and valid bits are reset.
 

@@ -110,6 +110,37 @@ foreach {check side} {setup max hold min} {
   judge [expr { $wns >= 0 }] [format "%s WNS %.1f ps, TNS %.1f ps" $check $wns $tns]
 }
 
+# Check that shift mode times scan_en to the scan flops and clock gates
+# Functional mode holds scan_en at 0. Shift mode leaves it free, so paths from the port must
+# reach scan enables (SE of the scan flops, the clock gates' test enables) with setup and hold
+# slack, in the slices too, whose timing views carry no arc on scan_en.
+if { $mode == "shift" } {
+  set scan_en [get_ports -quiet scan_en]
+  judge [expr { [llength $scan_en] == 1 }] "port scan_en found"
+  foreach {check side} {setup max hold min} {
+    set paths [find_timing_paths -from $scan_en -path_delay $side -group_path_count 1000000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set endpoints [llength $paths]
+    set in_slices 0
+    set worst ""
+    foreach path $paths {
+      if { [regexp {^u_slice_[0-9]+/} [get_full_name [get_property $path endpoint]]] } {
+        incr in_slices
+      }
+      set slack [get_property $path slack]
+      if { $worst == "" || $slack < $worst } {
+        set worst $slack
+      }
+    }
+    if { $endpoints == 0 } {
+      judge 0 "scan_en $check: no timed path from the port"
+    } else {
+      judge [expr { $worst >= 0 && ($design == $slice || $in_slices > 0) }] [format \
+        "scan_en %s worst %.1f ps over %d endpoints, %d of them in slices" $check $worst $endpoints $in_slices]
+    }
+  }
+}
+
 # Check hold on the paths between the slices and the spine
 # Every such path crosses a slice instance's pins, so the paths through those pins are the
 # boundary paths. The clock pin carries no data and is left out.
@@ -176,10 +207,9 @@ if { $design != $slice } {
 }
 
 # Check insertion delay and skew at the register clock pins of each clock
-# The banks are clocked by buffers of their own and are no register sinks of the tree. In
-# shift mode OpenSTA passes no edge through a clock gate whose SE is held at 1, so the
-# registers behind the gates have no arrival there. They are counted and left out, and the
-# functional mode measures them on the same tree.
+# The banks are clocked by buffers of their own and are no register sinks of the tree. Neither
+# mode holds a clock gate's test enable at 1 (functional mode holds scan_en at 0, and shift
+# mode leaves it free), so every register clock pin has an arrival in each mode.
 set max_insertion [limit TARGET_INSERTION_PS 600]
 set max_skew [limit TARGET_SKEW_PS 100]
 foreach clock [lmap clock [all_clocks] { get_full_name $clock }] {
@@ -196,10 +226,8 @@ foreach clock [lmap clock [all_clocks] { get_full_name $clock }] {
       lappend arrivals $arrival
     }
   }
-  if { $unclocked > 0 && $mode == "shift" } {
-    puts "note: $unclocked register clock pins of $clock get no clock edge in mode $mode"
-  } elseif { $unclocked > 0 } {
-    judge 0 "$unclocked register clock pins of $clock get no clock edge"
+  if { $unclocked > 0 } {
+    judge 0 "$unclocked register clock pins of $clock get no clock edge in mode $mode"
   }
   if { [llength $arrivals] == 0 } {
     judge 0 "clock $clock reaches no register"
