@@ -120,18 +120,25 @@ if { $mode == "shift" } {
   foreach {check side} {setup max hold min} {
     set paths [find_timing_paths -from $scan_en -path_delay $side -group_path_count 1000000 \
       -endpoint_path_count 1 -unique_paths_to_endpoint]
-    set endpoints [llength $paths]
+    # Setup reaches each endpoint from both of scan_en's delays, one of them through a crossing's
+    # bound, so endpoints are counted once
+    set seen [dict create]
     set in_slices 0
     set worst ""
     foreach path $paths {
-      if { [regexp {^u_slice_[0-9]+/} [get_full_name [get_property $path endpoint]]] } {
-        incr in_slices
+      set endpoint [get_full_name [get_property $path endpoint]]
+      if { ![dict exists $seen $endpoint] } {
+        dict set seen $endpoint 1
+        if { [regexp {^u_slice_[0-9]+/} $endpoint] } {
+          incr in_slices
+        }
       }
       set slack [get_property $path slack]
       if { $worst == "" || $slack < $worst } {
         set worst $slack
       }
     }
+    set endpoints [dict size $seen]
     if { $endpoints == 0 } {
       judge 0 "scan_en $check: no timed path from the port"
     } else {
