@@ -12,7 +12,7 @@
     "data": ["tests/cases/*.hex"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=fir", "+test=rates", "+test=permute", "+test=blockexp", "+test=reserve", "+test=swap", "+test=reset_core",
+    "plusargs": ["+test=fir", "+test=rates", "+test=permute", "+test=reserve", "+test=swap", "+test=reset_core",
                  "+test=reset_fabric", "+test=rewrite", "+test=cancel", "+test=ahb", "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/plan.rst",

@@ -61,7 +61,7 @@ The plan was reviewed twice before design work by readers who had only the requi
      - A running minimum of leading-sign counts over every accumulator write keeps the partial sums' magnitude. A filter that cancels a strong component leaves outputs with about 5 significant bits.
      - medium
      - Leading signs are counted only on final writes (``last``), and the minimum is cleared by ``newblk``.
-     - bench ``test=cancel``: cancelling filter against the model's block exponent; bench ``test=blockexp``: E and a NORM with ``bfp`` over a PERM with ``last`` issued 0 or 1 cycles after a MAC with ``newblk``, real and complex
+     - bench ``test=cancel``: cancelling filter against the model's block exponent; bench ``test=permute``, its last part: E and a NORM with ``bfp`` over a PERM with ``last`` issued 0 or 1 cycles after a MAC with ``newblk``, real and complex
    * - DR-11
      - A real-mode vector times vector reads two words per MAC from banks read once a cycle, so it runs at 16 MACs a cycle, not 32.
      - medium

@@ -266,4 +266,4 @@ RTL freeze is declared at commit a72a5b4, the RTL of runs 012, 013 and 014. The 
 
 Commits c9ce03c and f3da5f5 add ``LANES`` = 2 after the freeze, which the requirements accept and the review's finding DR-5 asks to run. The four-lane netlists of both levels stay identical or equivalent to the frozen RTL's (run 017, ``make freeze-check``).
 
-Commit a208dca changes the spine's sequencer after the freeze, with the failing bench case ``test=blockexp`` as its reason (hold rule 9 of the plan). The freeze moves to that commit, which ``make freeze-check`` now compares with. The slice's RTL is unchanged since a72a5b4.
+Commit a208dca changes the spine's sequencer after the freeze, with the failing block-exponent sequences of the bench case ``test=permute`` as its reason (hold rule 9 of the plan). The freeze moves to that commit, which ``make freeze-check`` now compares with. The slice's RTL is unchanged since a72a5b4.

@@ -8,7 +8,7 @@ BENCH_RTL := rtl/vmac_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildca
 BENCH_MODELS := tb/models/fakeram_256x64.v tb/models/fakeregfile_32x46.v tb/models/ICGx1_ASAP7_75t_R.v
 BENCH_TB := tb/vmac_tb.sv
 BENCH_PERIOD_NS ?= 0.909
-BENCH_RUNS := test=fir test=rates test=permute test=blockexp test=reserve test=swap test=reset_core \
+BENCH_RUNS := test=fir test=rates test=permute test=reserve test=swap test=reset_core \
 	test=reset_fabric test=rewrite test=cancel test=ahb test=random,seed=1 test=random,seed=2
 
 # Regenerate the case files from the reference model
@@ -63,7 +63,7 @@ bench: $(BENCH_DIR)/Vvmac_tb
 # two-lane peak (16 real or 4 complex MACs a cycle).
 BENCH_LANES2_DIR := build/bench_lanes2
 BENCH_LANES2_PKG := $(BENCH_LANES2_DIR)/vmac_pkg.sv
-BENCH_LANES2_RUNS := test=fir test=rates test=permute test=blockexp test=random,seed=1
+BENCH_LANES2_RUNS := test=fir test=rates test=permute test=random,seed=1
 
 $(BENCH_LANES2_PKG): rtl/vmac_pkg.sv
 	mkdir -p $(BENCH_LANES2_DIR)

@@ -562,20 +562,25 @@ def case_permute(lanes=vm.LANES):
 
     case.say("results after the timed sequences")
     case.dump_rows(0, 32, shift=2)
+
+    # Block exponent behind a MAC with newblk
+    blockexp_sequences(case)
     case.finish()
     return case
 
 
-def case_blockexp(lanes=vm.LANES):
+def blockexp_sequences(case):
     """The block exponent over a PERM with last issued right behind a MAC with newblk.
 
     The MAC writes its accumulators 3 cycles after a PERM issued in the same cycle, so a PERM
     issued 0 or 1 cycles after the MAC (one NOP between) reaches the block minimum first. E must
     still be the minimum over the PERM's final writes, and a NORM with bfp must shift by it.
+    status_sat is cleared before each sequence, so that each is judged on its own. Pattern entry
+    0 is programmed again with no selects and no sign bits.
     """
-    case = Case("blockexp" if lanes == vm.LANES else f"blockexp{lanes}", 17, lanes)
+    lanes = case.model.lanes
     pairs = lanes // 2
-    case.say("pattern entry 0 with no selects and no sign bits", when_accepted=False)
+    case.say("block exponent behind a MAC with newblk")
     case.program(0, [0] * vm.SHADOW_WORDS)
 
     # Word 0 holds 1 in every lane and word 1 holds 2^14, B0 and B1 likewise
@@ -613,8 +618,6 @@ def case_blockexp(lanes=vm.LANES):
     case.spacing("PERM last after MAC newblk", real, tail, 4)
     complex_mac = [vm.encode("MAC", addr=0, count=0, acc=5 * pairs, bsrc=0, cplx=1, clr=1, newblk=1)]
     case.spacing("PERM last after complex MAC newblk", complex_mac, tail, 4 if lanes == 4 else 5)
-    case.finish()
-    return case
 
 
 def case_reserve():
@@ -1410,7 +1413,6 @@ CASES = {
     "fir": case_fir,
     "rates": case_rates,
     "permute": case_permute,
-    "blockexp": case_blockexp,
     "reserve": case_reserve,
     "swap": case_swap,
     "reset_core": case_reset_core,
@@ -1423,7 +1425,6 @@ CASES = {
     "lanes2_fir": lambda: case_fir(lanes=2),
     "lanes2_rates": lambda: case_rates(lanes=2),
     "lanes2_permute": lambda: case_permute(lanes=2),
-    "lanes2_blockexp": lambda: case_blockexp(lanes=2),
     "lanes2_random_1": lambda: case_random(1, lanes=2),
 }
 
