@@ -52,6 +52,22 @@ to = ["u_ahb.u_fabric.u_hresetn_sync.first_stage"]
 modes = ["func"]
 reason = "the fabric reset is asynchronous at the port and reaches the hclk registers through a two-stage synchronizer"
 
+# Shift mode leaves scan_en free, so the synchronizers' functional inputs are traced in that mode
+# too. The resets enter through the same two-stage synchronizers as in the functional mode.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_sync.first_stage"]
+modes = ["shift"]
+reason = "with scan_en free in shift mode, the core reset reaches the clk registers through the same two-stage synchronizer and distribution register as in the functional mode"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_ahb.u_fabric.u_hresetn_sync.first_stage"]
+modes = ["shift"]
+reason = "with scan_en free in shift mode, the fabric reset reaches the hclk registers through the same two-stage synchronizer as in the functional mode"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reset.core_rst_n"]
