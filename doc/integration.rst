@@ -122,20 +122,20 @@ Clocks
      - 102.6 ps
      - 019
    * - ``clk`` insertion delay (latest register), limit 600 ps
-     - 573.4 ps
+     - 573.7 ps
      -
-     - 375.1 ps
-     - 023
+     - 373.5 ps
+     - 025
    * - ``clk`` skew, limit 100 ps
-     - 84.0 ps
+     - 84.2 ps
      -
-     - 60.6 ps
-     - 023
+     - 62.0 ps
+     - 025
    * - tap arrival spread, limit 15 ps
-     - 14.9 ps
+     - 6.3 ps
      -
-     - 16.3 ps (over the limit)
-     - 023
+     - 10.7 ps
+     - 025
 
 The latencies are nominal, from the views. Insertion delay, skew and spread are from flat timing with 5% derates. Your clock tree must deliver ``clk`` and ``hclk`` to the pins with the slew of a ``BUFx2_ASAP7_75t_R`` driver, and must clock the core's registers that exchange data with the block at the block's mean register latency after the pin, so that they line up with the registers that the port budgets count from. Balance against the mean latency, not the insertion delay: the port registers hang on the column 0 spine tap and are balanced to within 5% of the period of the mean. If you balance to the pin instead, the port constraints of each corner give the budgets as seen from the pins.
 
@@ -308,33 +308,39 @@ Inside the block every slice port is driven by a flip-flop or lands on one, apar
      - min 0
      - margin held by the top's hold repair, 30 ps of uncertainty at the spine registers that capture slice outputs; flat timing reads +19.9 ps at FF at worst (run 019)
 
-The slice side counts from the slice's own mean register arrival and the setup uncertainty of 30 ps comes out of it. The minimum delays are 0 on both sides, so neither level budgets the hold across the boundary. The slice closes its own hold with an 8 ps margin, and the top's hold repair and flat timing hold the margin on the paths between slices and spine, where different H-tree taps and OCV meet. The Nellore-VMAC plan (Slice ports) derives the figure: at FF a slice output must hold for about 171 ps after the edge at the slice clock pin, about 53 ps after the slice's mean register clock.
+The slice side counts from the slice's own mean register arrival and the setup uncertainty of 30 ps comes out of it. The minimum delays are 0 on both sides, so neither level budgets the hold across the boundary. The slice's routed ECO repairs its own hold to a margin of 8 ps where threshold-voltage swaps can (run 025's slice meets hold with +0.9 ps at FF, at a bank input whose check carries the 10% derate), and the top's hold repair and flat timing hold the margin on the paths between slices and spine, where different H-tree taps and OCV meet. The Nellore-VMAC plan (Slice ports) derives the figure: at FF a slice output must hold for about 171 ps after the edge at the slice clock pin, about 53 ps after the slice's mean register clock.
 
 Flat timing
 -----------
 
-Flat timing across both levels is the second hand-off item: ``make flat-timing`` runs scripts/flat_timing.tcl in OpenSTA on both netlists with each level's SPEF, in each mode at SS and FF. It reports setup and hold, hold on the paths through the slice pins, the spread of the 12 H-tree taps, and insertion delay and skew. Its latest report, on run 023's final database (runs/023-make-signoff.rst), fails one line, the tap spread at FF:
+Flat timing across both levels is the second hand-off item: ``make flat-timing`` runs scripts/flat_timing.tcl in OpenSTA on both netlists with each level's SPEF, in each mode at SS and FF. It reports setup and hold, hold on the paths through the slice pins, the spread of the 12 H-tree taps, and insertion delay and skew. Its latest report, on run 025's final database (runs/025-three-repairs.rst), passes every line in both modes at SS and FF:
 
 .. code-block:: text
 
    21 of 21 H-tree nets keep to M6 and M7 beyond pin access
    H-TREE LAYERS PASS
    Flat timing of vmac, mode func, corner slow
-   PASS  setup WNS 5.1 ps, TNS 0.0 ps
-   PASS  hold WNS 19.0 ps, TNS 0.0 ps
-   PASS  boundary hold worst 60.4 ps, 0 endpoints failing (0 slice-to-spine, 0 spine-to-slice, 0 slice-to-slice)
-   PASS  tap arrival spread 14.9 ps over 12 taps (at most 15)
-   PASS  clock clk insertion delay 573.4 ps at 44849 register clock pins (at most 600)
-   PASS  clock clk skew 84.0 ps, arrivals 489.4 to 573.4 ps (at most 100)
+   PASS  setup WNS 13.6 ps, TNS 0.0 ps
+   PASS  hold WNS 19.3 ps, TNS 0.0 ps
+   PASS  boundary hold worst 55.6 ps, 0 endpoints failing (0 slice-to-spine, 0 spine-to-slice, 0 slice-to-slice)
+   PASS  tap arrival spread 6.3 ps over 12 taps (at most 15)
+   PASS  clock clk insertion delay 573.7 ps at 44851 register clock pins (at most 600)
+   PASS  clock clk skew 84.2 ps, arrivals 489.5 to 573.7 ps (at most 100)
    Flat timing of vmac, mode func, corner fast
-   PASS  setup WNS 190.9 ps, TNS 0.0 ps
-   PASS  hold WNS 1.5 ps, TNS 0.0 ps
-   PASS  boundary hold worst 27.6 ps, 0 endpoints failing (0 slice-to-spine, 0 spine-to-slice, 0 slice-to-slice)
-   FAIL  tap arrival spread 16.3 ps over 12 taps (at most 15)
-   PASS  clock clk insertion delay 375.1 ps at 44849 register clock pins (at most 600)
-   PASS  clock clk skew 60.6 ps, arrivals 314.5 to 375.1 ps (at most 100)
+   PASS  setup WNS 191.4 ps, TNS 0.0 ps
+   PASS  hold WNS 0.9 ps, TNS 0.0 ps
+   PASS  boundary hold worst 22.8 ps, 0 endpoints failing (0 slice-to-spine, 0 spine-to-slice, 0 slice-to-slice)
+   PASS  tap arrival spread 10.7 ps over 12 taps (at most 15)
+   PASS  clock clk insertion delay 373.5 ps at 44851 register clock pins (at most 600)
+   PASS  clock clk skew 62.0 ps, arrivals 311.6 to 373.5 ps (at most 100)
+   Flat timing of vmac, mode shift, corner slow
+   PASS  scan_en setup worst 5802.3 ps over 45252 endpoints, 32312 of them in slices
+   PASS  scan_en hold worst 72.4 ps over 45252 endpoints, 32312 of them in slices
+   Flat timing of vmac, mode shift, corner fast
+   PASS  scan_en setup worst 6363.2 ps over 45252 endpoints, 32312 of them in slices
+   PASS  scan_en hold worst 44.8 ps over 45252 endpoints, 32312 of them in slices
 
-The shift mode passes at SS and fails the same tap spread at FF. On run 019's database the H-tree layer check had failed on 0.58 um of ``clock_east_out``, where the middle buffer stood over a column buffer; the tree script now moves the middle buffers 4 um along their branches. In run 022 the root net left M6 and M7 for 10.66 um inside its pins' guide stacks; run 023's route kept every tree net on M6 and M7 beyond pin access. The routed ECO's tap balance stopped in run 023 where the spine taps of columns 2 and 3 tied at the early end at FF.
+In the shift mode it also checks that timed paths lead from ``scan_en`` to scan enables inside the slices and that they meet setup and hold. The worst hold at FF, +0.9 ps, lies inside a slice, on the path into a bank input that the slice's own sign-off reads with the same figure.
 
 Estimates
 ---------

@@ -258,6 +258,15 @@ Each row is a run that decided something. Timing is at SS for setup and at FF fo
      - run 023's route
      - 0 (sign-off deck)
      - 10,327 um2 spine
+   * - 025-three-repairs
+     - both
+     - both levels laid out again with hold rule 9, the banks' check derate in the slice's constraints and ``scan_en`` timed in the shift mode, with ``make signoff``'s steps on the inputs of commit 157348f: slice SIGNOFF PASS (28 passed, hold +0.9 ps at FF); top global route 0 overflow, routed (0 violations, 1 h 37 min), swaps, final stage; sign-off at commit e090632 SIGNOFF OPEN, 28 passed, open only on the tool row vmac:ir; flat timing passes every line (tap spread 6.3 and 10.7 ps, ``scan_en`` into the slices); views, targets, drop, scan shift and reset checks pass
+     - +7.4 ps
+     - 0
+     - +7.0 ps
+     - 0 after the extra rounds
+     - 0 (sign-off deck); 24,778 router violations after the first pass, 0 after the seventh
+     - 10,344 um2 spine
 
 RTL freeze
 ----------
