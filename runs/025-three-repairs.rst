@@ -20,18 +20,20 @@ build folder (/var/cache/vmac-run025/build), which started empty:
 - The slice, from a clean clone of commit 5a19cd8: the route stage on 4 threads, the routed ECO,
   the final stage and the hand-off views (11:39 to 12:44). The slice's inputs (RTL, flow,
   constraints) are the same in commit 157348f.
-- The top, from a clean clone of commit aaa278e, pulled to 157348f before the route (neither
-  commit changes the top's flow inputs after aaa278e): synthesis to global route on 8 threads
-  (12:44 to 13:32), the route stage on 12 threads, the routed ECO and the final stage.
+- The top, from a clean clone of commit f34b744, pulled to aaa278e before synthesis: synthesis to global route on 8 threads (12:44
+  to 13:32), the route stage on 12 threads (13:49 to 15:27), the routed ECO and the final stage
+  (to 15:48). The clone was pulled to 157348f at 12:56, during placement; that pull changed
+  bench cases, documents and design descriptions, and no input of the flow.
 - Sign-off with ``--record`` at both levels and the project's own checks from the project's
-  folder at commit 157348f, so that the lock is compared.
+  folder, so that the lock is compared: the slice at commit 157348f, the top at e090632.
 
 A route stage started from the project's folder at 13:23 found its RTL file newer than the
 clone's synthesis (the file had been copied back in place after the bench's check against the
 older sequencer) and ran synthesis to detailed placement again on 12 threads. Every database it
 wrote up to detailed placement has the SHA-1 of the 8-thread run's (``3_5_place_dp`` ``130ce915``),
-and it was stopped before the tree; the route then started in the clone from the 8-thread run's
-global route (``5_1_grt`` ``5b3b38df``). The slice's sign-off ran three times: in the clone at commit aaa278e it failed the design check
+and it was stopped in the tree stage before that stage wrote its database. The tree and
+global-route databases of the 8-thread run were dated again so that make took them as current,
+and the route started in the clone from that global route (``5_1_grt`` ``5b3b38df``). The slice's sign-off ran three times: in the clone at commit aaa278e it failed the design check
 (13 bench runs, at most 12), which moved the block-exponent sequences into ``test=permute``
 (commit 157348f); a second start in the clone was stopped, since a run outside the project's
 folder has no lock to compare; the third, below, is the one recorded.
