@@ -1,5 +1,5 @@
 Run 025: both levels laid out again with hold rule 9, the banks' check derate and scan_en timed
-===========================================================================================
+===============================================================================================
 
 Three repairs went into one new layout of both levels:
 
